@@ -1,0 +1,110 @@
+=================================
+Alkalurops-CAL integration notes
+=================================
+
+Alkalurops-CAL is hardened once and placed twice on the SoC, one copy beside
+each converter. The copies are identical down to the GDS, and nothing in a
+copy tells it which converter it serves. These notes give what the SoC must
+provide. Ports, registers and the ring protocol are specified in the
+Alkalurops-CAL interface specification.
+
+
+1. Register ring
+================
+
+Both copies sit on the one register ring of the SoC and are addressed by
+their position on it. The first node after the ring master is position 0.
+A request carries a node count, which each node decreases by one as it passes
+the request on, and the node that sees a count of 0 claims the request. No
+strap or address pin is needed. The SoC software must know the order of the
+nodes on the ring, and each node adds two ring_clk cycles of latency. ring_clk
+runs at 100 MHz and is asynchronous to the converter clocks. ring_in and
+ring_out have 4.5 ns budgets.
+
+
+2. Supply and IR drop
+=====================
+
+The block has its supply pins on M9 straps, and the SoC joins them with its
+grid. The 3% static IR-drop limit per rail is shared between the levels.
+The block takes 1.5% from its M9 pins down, and the SoC grid must keep its
+drop to the M9 pins of each copy within the other 1.5%. The block uses M1 to
+M7 for signals and M8 and M9 only for its grid.
+
+
+3. Clocks
+=========
+
+clk_smp comes from the data clock pin of the converter at 1.0 GHz. Its
+insertion delay inside the block is at most 350 ps to clk_smp sinks and
+420 ps to the divided clk_h and clk_q sinks, which matches the timing model of
+the converter. The block divides clk_smp by 2 and 4 itself.
+
+The block forwards clk_q on hop_clk, and hop_idx is timed 1.8 ns against
+hop_clk at its pin. hop_clk is the gated clk_q, so it stops while the block is
+idle and runs through a converter reset. The tone generator must take hop_idx
+on hop_clk and must not need hop_clk while it is stopped.
+
+tst_clk drives every flop in shift mode. tst_mode selects the mode and must be
+held at 0 in functional operation. In the delivered SDC, mode func holds
+tst_mode at 0 and mode shift at 1.
+
+
+4. Reset sequencing
+===================
+
+rst_n resets the converter domains of a copy and ring_rst_n its ring domain.
+Both are asserted asynchronously and released inside the block through
+synchronizers, so the SoC needs no timing between them and the clocks. clk_smp
+must run for the converter reset to take effect and to end. The converter
+domains leave reset about 20 clk_smp cycles after rst_n rises, and
+RSTAT.CONV_READY then reads 1.
+
+The resets may be released in either order. When either reset ends, the ring
+node sends every register again, so the converter domains always run on what
+a ring read returns. A ring reset alone returns the configuration to its reset
+values, which stops calibration and returns the taps to identity. The SoC
+should therefore reset the ring of a running converter only when that is
+intended. Software waits for CONV_READY = 1 and CFG_BUSY = 0 before it relies
+on a configuration, and sets CTRL.CAL_EN to start calibration.
+
+
+5. Pins
+=======
+
+The pins are placed on three edges, in lane order. Converter data, adc_valid,
+clk_smp and rst_n enter on the west edge, corrected data leaves on the east
+edge, and the hop index, ring and test pins sit on the south edge. The north
+edge has no pins. The pin counts are listed below.
+
+=======  =====  ====================================================================
+Edge     Pins   Ports
+=======  =====  ====================================================================
+west     51     clk_smp, rst_n, adc_data[47:0], adc_valid
+east     49     chz_data[47:0], chz_valid
+south    60     hop_clk, hop_idx[5:0], ring_clk, ring_rst_n, ring_in[15:0],
+                ring_out[15:0], tst_clk, tst_mode, scan_en, scan_in[7:0], scan_out[7:0]
+=======  =====  ====================================================================
+
+Lane 0 is at the north end of both the west and the east edge, so the SoC can
+route the converter and the channelizer without crossing lanes.
+
+
+6. Hand-off views
+=================
+
+The Makefile builds the views that the SoC integration takes, listed below.
+
+=====================  ================================================================
+View                   Content
+=====================  ================================================================
+GDS                    the routed layout with fill
+LEF                    abstract with pins, obstructions and the M9 supply straps
+Liberty                one timing model per corner, each from a separate timer run
+netlist                the routed Verilog netlist
+SPEF                   parasitics of the routed layout
+SDC                    constraints for mode func and for mode shift
+=====================  ================================================================
+
+The die outline is fixed at RTL freeze and is given in the Alkalurops-CAL
+specification.

@@ -1,0 +1,352 @@
+=========================================
+Alkalurops-CAL interface specification
+=========================================
+
+Alkalurops-CAL takes four 12-bit samples per 1 GHz cycle from the converter,
+corrects them and passes them on to the channelizer with a fixed latency and
+no stalls. It drives the hop index of the pilot tone generator and is
+configured and observed over the register ring of the SoC. The function
+behind the ports is given in the Alkalurops-CAL specification.
+
+
+1. Ports
+========
+
+The ports are listed below in the order of the module header of
+alkalurops_cal.
+
+===========  ====  =====  ==========  =====  =============================================================
+Port         Dir   Width  Clock       Edge   Function
+===========  ====  =====  ==========  =====  =============================================================
+clk_smp      in    1                  west   converter data clock, 1.0 GHz
+rst_n        in    1      async       west   converter-domain reset, active low
+adc_data     in    48     clk_smp     west   four samples, lane j in bits 12j+11..12j, lane 0 earliest
+adc_valid    in    1      clk_smp     west   adc_data holds a valid word
+chz_data     out   48     clk_smp     east   corrected samples, same lane order
+chz_valid    out   1      clk_smp     east   chz_data holds a valid word
+hop_clk      out   1                  south  forwarded clk_q, 250 MHz, gated with the clk_q tree
+hop_idx      out   6      hop_clk     south  hop index to the tone generator
+ring_clk     in    1                  south  register ring clock, 100 MHz, asynchronous to all others
+ring_rst_n   in    1      async       south  ring-domain reset, active low
+ring_in      in    16     ring_clk    south  ring words from the previous node
+ring_out     out   16     ring_clk    south  ring words to the next node
+tst_clk      in    1                  south  scan shift clock, 100 MHz
+tst_mode     in    1      static      south  1 selects shift mode
+scan_en      in    1      tst_clk     south  scan enable
+scan_in      in    8      tst_clk     south  scan chain inputs
+scan_out     out   8      tst_clk     south  scan chain outputs
+===========  ====  =====  ==========  =====  =============================================================
+
+Samples are 12-bit two's complement. Lane 0 is the earliest sample of the
+cycle. In the RTL scan_en and scan_in are unused and scan_out is tied to 0.
+After scan insertion eight chains run from scan_in to scan_out. In shift mode
+tst_clk drives every flop, the dividers are bypassed, every clock gate passes
+and both resets are held inactive. tst_mode is 0 in functional operation and
+changes only while the block is idle.
+
+
+2. Timing at the ports
+======================
+
+The port budgets below hold at SS in mode func (mode shift for the scan
+ports). Input and output delays count from the mean clock arrival at the port
+registers of the interface, except hop_idx, which is timed against hop_clk at
+its pin. In the timing analysis every port has a BUFx2_ASAP7_75t_L as
+driver and a load of 5 fF.
+
+==========================  =========  =========  ============  ==============================
+Ports                       Clock      Input      Output        Reference
+==========================  =========  =========  ============  ==============================
+adc_data, adc_valid         clk_smp    0.45 ns                  mean arrival at port registers
+chz_data, chz_valid         clk_smp               0.50 ns       mean arrival at port registers
+hop_idx                     hop_clk               1.8 ns        hop_clk pin
+ring_in, ring_out           ring_clk   4.5 ns     4.5 ns        mean arrival at port registers
+scan_en, scan_in, scan_out  tst_clk    4.5 ns     4.5 ns        mean arrival at port registers
+==========================  =========  =========  ============  ==============================
+
+The minimum input and output delays are 0. The registers on each port path
+are clocked within 30 ps of the mean arrival of their interface. rst_n and
+ring_rst_n are asynchronous and reach only reset synchronizers. tst_mode is
+held constant in each mode.
+
+
+3. Behaviour at the ports
+=========================
+
+3.1 Converter input
+-------------------
+
+Every clk_smp edge samples adc_valid, and adc_data is taken only when
+adc_valid is 1. Valid words may come with gaps of any length. The datapath
+keeps its latency through a gap, and the phase labels keep counting, so lane
+j of a cycle whose group bit is g always carries phase 4g + j. A sample whose
+filter window reaches into a cycle without adc_valid is corrected with the
+centre tap alone.
+
+3.2 Channelizer output
+----------------------
+
+The word sampled on edge E0 appears on chz_data after edge E7, seven cycles
+later, with chz_valid set. A cycle without adc_valid gives chz_valid low seven
+cycles later, and chz_data then holds its last value. With SUB_EN = 1
+chz_data carries the residual after tone subtraction, and with SUB_EN = 0 the
+corrected samples.
+
+3.3 Tone generator
+------------------
+
+hop_clk is clk_q, gated with its tree. It runs whenever the engine or the
+datapath is active, through every reset of the converter domains and while a
+configuration transfer is in progress, and it stops in idle. hop_idx changes
+only on a hop_clk rising edge, and the tone generator must not need hop_clk
+while it is stopped. hop_idx holds while CAL_EN is 0 and while a sweep end
+waits for the solver.
+
+3.4 Reset behaviour
+-------------------
+
+The state of each port while a reset is asserted is given below.
+
+===================  ==========================================  =====================================
+Port                 Converter domains in reset (rst_n)          Ring domain in reset (ring_rst_n)
+===================  ==========================================  =====================================
+adc_data, adc_valid  ignored                                     used as normal
+chz_data, chz_valid  0 and 0                                     as normal
+hop_clk              runs                                        as normal
+hop_idx              0                                           as normal
+ring_in              as normal, claims answered ERR_RESET        dropped
+ring_out             as normal                                   0 (idle) from the next ring_clk edge
+scan_out             no meaning in mode func                     no meaning in mode func
+===================  ==========================================  =====================================
+
+With clk_smp running, chz_data and chz_valid reach 0 within 8 clk_smp edges
+after rst_n falls, and hop_idx reaches 0 within 16.
+
+The converter domains leave reset about 20 clk_smp cycles after rst_n rises,
+after two synchronizer stages, a count of at least 16 cycles and the
+alignment to a clk_q edge. The first word accepted is the one presented in
+the cycle after the release edge. The ring domain accepts a frame whose
+header arrives from the third ring_clk edge after ring_rst_n rises. Words
+that arrive earlier are dropped, so the ring master sends idle words until
+then. A data word of a cut frame that arrives after that point is taken as a
+header if its bit 15 is set.
+
+
+4. Register ring
+================
+
+4.1 Frames
+----------
+
+The ring carries 16-bit words. A frame is two consecutive words, a header and
+a data word, and the idle word is 0x0000. A header is a word with bit 15 set
+that is not the data word of a frame. Frames may follow each other without
+idle words between them. The header fields are listed below.
+
+=======  ==============================  ===================================
+Bits     Request                         Response
+=======  ==============================  ===================================
+15       1                               1
+14       W (1 write, 0 read)             W, as in the request
+13       0                               1
+12:8     node count                      [12:11] status, [10:8] 0
+7:0      register address                register address
+=======  ==============================  ===================================
+
+The response status is 0 (OK), 1 (ERR_RESET) or 2 (ERR_ADDR). The data word
+of a write request carries the value to write, and that of a read request is
+ignored. The data word of a response carries the register value, for a write
+the value after the write with its clamp applied. An error response carries
+0x0000.
+
+4.2 Node behaviour and addressing
+---------------------------------
+
+Each node passes every word from ring_in to ring_out through two ring_clk
+registers, a latency of two cycles. The two copies of the block sit on one
+ring and are addressed by position, with no strap pin. The first node after
+the ring master is position 0. A node handles the words that pass through it
+as follows:
+
+- a request with node count 0 is claimed and replaced in the same slot by the
+  response, header and data,
+- a request with a node count other than 0 is passed on with the count
+  decreased by 1,
+- a response and any word that is not a header pass unchanged.
+
+A request that reaches the master again unclaimed shows that no node sat at
+that position. For example, a read of MU (0x03) in the second copy is sent as
+0x8103 0x0000. The first copy passes it on as 0x8003 0x0000, and the second
+copy answers 0xA003 0x0006 after reset.
+
+4.3 Status
+----------
+
+The status of a claimed request is decided in the following order:
+
+1. An unlisted address, or a write to a read-only register, gives ERR_ADDR
+   and has no effect.
+2. While the converter domains are in reset (RSTAT.CONV_READY = 0), an access
+   to any register other than ID and RSTAT gives ERR_RESET, and a write is
+   discarded.
+3. Otherwise the status is OK.
+
+
+5. Registers
+============
+
+Registers are 16 bits wide. Bits above a field are ignored on a write and
+read as 0. Configuration registers (RW) live in the ring domain and are
+copied to the converter domains by the transfer of section 6. Status
+registers (RO) are read from the last status snapshot that the ring has
+captured. The register map is listed below.
+
+==========  ===========  ======  ======  ==================================================================
+Address     Name         Access  Reset   Bits and meaning
+==========  ===========  ======  ======  ==================================================================
+0x00        ID           RO      0xA1CA  block identifier, always answered
+0x01        RSTAT        RO              [0] CONV_READY, [1] CFG_BUSY, always answered
+0x02        CTRL         RW      0x0002  [0] CAL_EN, [1] SUB_EN
+0x03        MU           RW      6       [3:0] LMS step 2^-MU, written values clamp to 3..12
+0x04        LOOP_SHIFT   RW      2       [3:0] loop gain 2^-LOOP_SHIFT, clamp to 1..8
+0x05        HOP_COUNT    RW      64      [6:0] hops per sweep, clamp to 1..64
+0x06        SETTLE       RW      1024    valid words per hop before the window
+0x07        WINDOW       RW      4096    valid words per window, 0 acts as 1
+0x08        HOP_BASE     RW      29491   phase increment of hop 0 (1.8 GHz)
+0x09        HOP_STEP     RW      47      phase increment step per hop
+0x10-0x17   DG_SET0..7   RW      0       manual gain correction, signed, LSB 2^-16
+0x18-0x1F   DT_SET0..7   RW      0       manual timing correction, signed, LSB 2^-16 sample
+0x20        CSTAT        RO      0       [0] CAL_RUNNING, [1] SOLVE_BUSY, [2] TAP_BUSY
+0x21        SWEEPS       RO      0       solves that updated the integrators, wraps
+0x22        HOP          RO      0       [5:0] current hop index
+0x23        TAPSETS      RO      0       tap sets committed for all eight phases, wraps
+0x30-0x37   DG0..7       RO      0       gain integrator dg_p[23:8], signed, LSB 2^-16
+0x38-0x3F   DT0..7       RO      0       timing integrator dt_p[23:8], signed, LSB 2^-16 sample
+0x40-0x47   EST_I0..7    RO      0       estimate I_p[23:8], signed, LSB 1/16 code
+0x48-0x4F   EST_Q0..7    RO      0       estimate Q_p[23:8], signed, LSB 1/16 code
+==========  ===========  ======  ======  ==================================================================
+
+CONV_READY is 1 when the ring domain sees the converter domains out of reset.
+CFG_BUSY is 1 while a configuration transfer is in progress or due. CAL_RUNNING
+is 1 while the hop sequencer runs, including the clear at the start of
+calibration. SOLVE_BUSY covers the solve, fit and update, and TAP_BUSY the
+building, copying and committing of a tap set.
+
+Phase increments count 65536 per sample of the 4 GS/s stream, so 47 is about
+2.87 MHz. Every hop in use must lie in the pilot band, 26214 to 32604. In
+manual mode (CAL_EN = 0) every configuration transfer loads DG_SET and
+DT_SET into the integrators and builds a tap set. After rst_n with CAL_EN = 0,
+TAPSETS therefore reads 1 once the tap set of the first transfer has been
+committed.
+
+While CONV_READY is 0 the status copy in the ring holds its reset values, so
+the first status read after the converter domains leave reset returns either
+those values or a newer snapshot. When every clock gate has closed, the status
+copy equals the status of the engine, because the engine holds its clock on
+until a snapshot taken after its last status change has been captured.
+
+
+6. Configuration and status transfer
+====================================
+
+A write to a configuration register updates the ring register at once and
+starts a transfer of the whole configuration to the converter domains. A
+transfer also starts when the ring reset ends and when the ring domain sees
+the converter reset end, so the copies always equal what a ring read returns.
+
+The transfer is a four-phase handshake. The ring holds the configuration
+bundle stable and raises a request. The request is synchronized into the
+always-on domain, where it opens every clock gate. On the first clk_q edge
+that sees the request, the engine captures the whole bundle and raises its
+acknowledge. The ring drops the request on seeing the acknowledge, and the
+engine then drops the acknowledge. CFG_BUSY clears when the ring sees the
+acknowledge low and no further transfer is due. The clk_h copy of MU and the
+clk_smp copy of SUB_EN load from the engine copy on every edge of their
+clock. The gates stay open for 8 clk_smp cycles after the request falls so
+that these copies load.
+
+The engine uses each field of its copy at a fixed point, listed below.
+
+=============================  ==========================================================
+Field                          Used
+=============================  ==========================================================
+HOP_BASE, HOP_STEP             every clk_q cycle for the increment of the current hop
+SETTLE, WINDOW                 every clk_q cycle, against the running counts
+HOP_COUNT                      at the end of each hop
+HOP_COUNT, HOP_BASE, HOP_STEP  held at the end of a sweep for the solve of that sweep
+LOOP_SHIFT                     at each update
+MU                             at the next clk_h edge after the capture
+SUB_EN                         at the next clk_smp edge after the capture
+CAL_EN                         at the capture (section 7)
+DG_SET, DT_SET                 at each capture while CAL_EN is 0
+=============================  ==========================================================
+
+The status snapshot returns the other way while clk_q runs. The engine loads
+a status bundle and raises a request. The ring captures the bundle and raises
+its acknowledge, the engine drops the request, and the ring drops the
+acknowledge. A snapshot therefore reflects one clk_q edge.
+
+
+7. Requests that meet
+=====================
+
+Requests can meet on one address or resource in the cases below. Each case
+has a defined outcome, or its order is free and both requests complete.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - Two frames to one register
+     - The ring serializes them. Each node handles them in ring order.
+   * - Ring write against the engine on configuration
+     - A transfer is atomic. The engine captures the whole bundle on one clk_q
+       edge and uses each field as section 6 lists. The engine does not write
+       configuration registers.
+   * - Ring access to the tap banks, error table or accumulators
+     - The ring has no path to them. They belong to the engine, and DG, DT and
+       the estimates reach the ring only through the status snapshot.
+   * - Tap commit against the filter
+     - The taps of one phase change on one clk_smp edge. Words whose first
+       multiply edge (E3) comes later use the new taps, and no word mixes old
+       and new taps of one phase. During the copy of a tap set the phases
+       change one after another.
+   * - Bank swap while the solver is busy
+     - The sweep end waits until the solver is idle. No hop starts, hop_idx
+       holds and no sums are taken meanwhile.
+   * - Hop-end read-modify-write against the solver on one accumulator
+     - They address different banks. The order is free and both complete.
+   * - Ring access while the converter domains are in reset
+     - ERR_RESET, and a write is discarded. ID and RSTAT always answer. The
+       node keeps forwarding frames for other positions.
+   * - Ring access while the ring domain is in reset
+     - The words are dropped and ring_out carries idle words.
+   * - Ring access while clock gates are closed
+     - Reads answer from the ring registers or the status copy, which is
+       current. A configuration write opens every gate until its transfer
+       ends and for 8 clk_smp cycles after.
+   * - CAL_EN falls during a sweep
+     - The sweep stops and its partial sums are dropped. A running solve
+       completes, clears its bank and writes the error table, but the update
+       is skipped and SWEEPS does not count. The manual load follows, and its
+       tap set starts after any tap set in progress.
+   * - CAL_EN rises
+     - The start waits until a running solve and tap set end. The engine then
+       clears both banks of every accumulator and starts at hop 0, bank 0.
+       The integrators continue from their current values.
+   * - HOP_COUNT lowered below the current hop + 1
+     - The sweep ends at the end of the current hop. The solve uses the new
+       count and clears all 64 words of its bank.
+   * - Configuration write during a transfer
+     - The ring register changes at once and one more transfer follows, for
+       any number of writes during the transfer. CFG_BUSY stays 1 until the
+       last transfer ends.
+   * - Converter reset during a transfer
+     - The engine drops its acknowledge. The ring completes the handshake when
+       the converter domains leave reset and then sends every register again.
+   * - Ring reset during a transfer
+     - The ring drops its request, and the engine drops its acknowledge.
+       Whatever the engine had captured stays in force until the ring, after
+       its reset, sends its reset values.

@@ -1,0 +1,725 @@
+============================
+Alkalurops-CAL specification
+============================
+
+Alkalurops-CAL corrects the gain and sample-time mismatch among the eight
+sub-ADCs of a 4 GS/s time-interleaved converter in the background, while the
+data passes through. The converter delivers four 12-bit samples per 1 GHz
+cycle. An analog pilot tone rides on every sub-ADC and is hopped over up to 64
+frequencies in a guard band. The block estimates the tone in the samples of
+each sub-ADC, solves for the gain and timing error of each sub-ADC across the
+hop frequencies, corrects the stream with a short FIR filter per sub-ADC and
+subtracts the tone before the stream leaves for the channelizer. The SoC holds
+two copies of the block, one per converter, on one register ring.
+
+The block is built in ASAP7 and runs at 1.0 GHz at SS (0.63 V, 100 C) with 5%
+OCV. Its ports, registers and ring protocol are specified in the
+Alkalurops-CAL interface specification.
+
+
+1. Function
+===========
+
+1.1 Correction filter
+---------------------
+
+Sample n of the 4 GS/s stream belongs to phase p = n mod 8, the sub-ADC that
+took it. Phase p has a relative gain error g_p and samples late by delta_p
+sample periods (250 ps each), so to first order its samples are
+(1 + g_p) x(n + delta_p).
+
+The filter follows the first-order construction of A New All-Digital
+Background Calibration Technique for Time-Interleaved ADC Using First Order
+Approximation FIR Filters, section III.B. For phase p the centre tap carries
+the gain correction and the other taps a differentiator scaled by the timing
+correction, truncated to NTAPS taps::
+
+    w_p[0] = 1 - dg_p
+    w_p[k] = (-1)^(k+1) * dt_p / k        for 0 < |k| <= HALF,  HALF = (NTAPS - 1) / 2
+    y[n]   = sum over k of w_p[k] * x[n - k]
+
+At angular frequency w (radians per sample of the 4 GS/s stream) the filter
+responds with::
+
+    W_p(w) = 1 - dg_p - j * dt_p * S(w)
+    S(w)   = sum for k = 1..HALF of 2 * (-1)^(k+1) * sin(k*w) / k
+
+S(w) is the Fourier series of w on (-pi, pi), truncated after HALF terms. The
+filter scales phase p by 1 - dg_p and delays its phase by dt_p S(w). It
+cancels the mismatch where dg_p = g_p and dt_p S(w) = delta_p w. The
+fixed-point taps are given in section 3.1.
+
+1.2 Tone estimate and subtraction
+---------------------------------
+
+A numerically controlled oscillator (NCO) follows the pilot with the phase
+increment of the current hop (16 bits, 65536 = 2 pi per sample) and gives cos
+phi and sin phi for every sample. Each phase keeps a tone estimate (I_p, Q_p).
+The tone of a sample of phase p is T = I_p cos phi + Q_p sin phi, and the
+residual e = y - T leaves the block while subtraction is enabled (SUB_EN). One
+demodulator per phase updates the estimate from its residuals by least mean
+squares with the step 2^-MU.
+
+For a pilot A_p cos(phi + theta_p) in the samples of phase p, the estimate
+settles at (I_p, Q_p) = A_p (cos theta_p, -sin theta_p). The angle of the
+vector (I_p, Q_p) is therefore -theta_p. The tone is measured after the
+correction filter, so A_p and theta_p carry the residual errors, and the loop
+drives those to zero.
+
+1.3 Measurement per hop
+-----------------------
+
+The engine steps the hop index h from 0 to H - 1 (H = HOP_COUNT) and drives
+it on hop_idx to the tone generator. Hop h has the phase increment
+inc_h = HOP_BASE + h * HOP_STEP. At each hop the engine waits SETTLE valid
+words for the estimates to settle and then sums each phase's estimate over
+WINDOW valid words (the window sums). The sums are added into word {bank, h}
+of that phase's accumulator. Dwell time counts valid words, so hopping pauses
+while adc_valid is low.
+
+HOP_COUNT is read at the end of each hop, and the sweep ends after the hop
+for which h + 1 >= HOP_COUNT. The banks then swap, and the solver works on the
+bank just filled while the next sweep fills the other one. If the solver is
+still busy at a sweep end, the sequencer holds until it is idle, with no new
+hop, hop_idx unchanged and no sums. The solve uses H, HOP_BASE and HOP_STEP as
+they were when its sweep ended.
+
+1.4 Solve
+---------
+
+For each hop h < H the solver reads the eight sums P_p = (AI_p, AQ_p) and
+forms their vector sum S_h. A CORDIC in vectoring mode gives the magnitude and
+angle of every P_p and of S_h. Angles are binary angles (16 bits, 65536 =
+2 pi), so differences wrap correctly. Errors are taken relative to the sum of
+the eight phasors, which stays well defined wherever the common phase lies. A
+mean of the eight angles fails when the common phase sits near 180 degrees::
+
+    e_ph = 8 * |P_p| / |S_h| - 1              relative gain error
+    a_ph = angle(S_h) - angle(P_p)             phase lead of phase p, binary angle
+
+By section 1.2, a_ph equals theta_p - theta_S, the phase lead of phase p over
+the sum. The solver stores both errors in the error table and clears every
+word of the bank it has read, all 64 hops whatever H is, so that a later
+sweep with a larger hop count starts from zero.
+
+1.5 Fit and update
+------------------
+
+Gain error does not depend on frequency, so the solver takes its mean over
+the hops, gbar_p = (1/H) sum over h of e_ph.
+
+With w_h = 2 pi inc_h / 65536, the residual phase lead at hop h is
+delta_p w_h - dt_p S(w_h) radians. The fit adds back the correction applied
+during the measurement, which leaves an angle that depends only on the true
+timing error, and fits it against the pilot frequency through the origin::
+
+    s_h   = S(w_h) * 65536 / (2 pi)                      filter response at hop h, binary angle
+    u_ph  = a_ph + s_h * dt_p                            = delta_p * inc_h
+    tau_p = (sum over h of inc_h * u_ph) / (sum over h of inc_h^2)      in samples
+
+s_h is the truncated differentiator's own response at the pilot, computed from
+the hop plan and NTAPS. tau_p estimates delta_p, and dt_p moves toward it. At
+the fixed point dt_p = delta_p, and the timing error left at any signal
+frequency w is delta_p (w - S(w)). For the truncated series with one to three
+tap pairs, 0 <= S(w) <= 2w on (0, pi), so ``|S(w) - w| <= w``. The correction
+therefore leaves no larger error than no correction at any frequency, and
+it removes the error where S(w) is close to w. Fitting the angle against s_h
+alone would null the pilot but settle at dt_p = delta_p w_h / S(w_h). With
+NTAPS = 5 and pilots near 1.8 GHz that is 2.3 times the true error, which
+doubles the uncorrected error at 1 GHz.
+
+The integrators move by the loop gain 2^-LOOP_SHIFT::
+
+    dg_p <- dg_p + 2^-LOOP_SHIFT * gbar_p
+    dt_p <- dt_p + 2^-LOOP_SHIFT * (tau_p - dt_p)
+
+The mean of the eight dg_p is then subtracted from each of them, and the same
+is done for dt_p. Errors relative to the sum cannot observe a common gain or
+timing shift. Without the mean removal, estimate noise and truncation would
+move the common value without limit. Angle noise of 0.01 rad alone biases
+every gain error by +5e-5, which at a loop gain of 1/4 lowers the common gain
+by about 12% in 10,000 sweeps. With the mean removal the common gain of the
+correction stays 1 and its common timing 0.
+
+The taps of a solve reach the data during the next sweep, so the measurement
+lags the update by up to one sweep. An integrator whose measurement lags by
+one step is stable for gains below 1, and LOOP_SHIFT >= 1 keeps the gain at
+1/2 or less. The dt_p update relaxes toward tau_p, which does not depend on
+dt_p once the add-back matches the taps in use. It is stable over the same
+range. Per sweep the distance to the fixed point shrinks by about
+1 - 2^-LOOP_SHIFT.
+
+1.6 Loop step
+-------------
+
+MU is limited to 3..12. Each update moves the estimate by 2^-MU e cos phi
+(and sin phi). Where the pilot phase turns between updates of a phase the mean
+gain is 2^-(MU+1), and where the pilot aliases close to zero or half the
+sub-ADC rate, cos phi stays put and the gain approaches 2^-MU. A phase gets
+one update per clk_h cycle, and an update reaches the residuals of the same
+demodulator within the loop latency of section 2.3, about five updates later.
+A loop x[n+1] = x[n] - g x[n-d] is stable for g < 2 sin(pi / (2(2d + 1))),
+which is 0.28 for d = 5. MU = 3 gives at most 0.125, less than half that
+bound. MU = 2 sits close to it, and MU = 0 and 1 diverge.
+
+At the upper end the slowest time constant is 2^(MU+1) updates, two valid
+words each. At MU = 12 that is 16,384 valid words, and the largest SETTLE
+(65,535 words) still covers four time constants. In general SETTLE must be at
+least 2^(MU+4) valid words for the sums to be taken from settled estimates.
+The reset values (MU = 6, SETTLE = 1024) just meet this.
+
+1.7 Pilot band
+--------------
+
+Every hop in use must have an increment inc_h between 26214 (1.6 GHz) and
+32604 (1.99 GHz). Close to 2 GHz, S(w) falls to zero and the tone approaches
+its image at half the sample rate, so the band stops at 1.99 GHz.
+Convergence outside the band is not specified. The reset plan (29491 + 47 h)
+spans 1.800 to 1.981 GHz over 64 hops.
+
+1.8 Manual mode
+---------------
+
+While CAL_EN is 0 no sweeps run and hop_idx holds. Every configuration
+transfer then loads dg_p = DG_SET_p and dt_p = DT_SET_p and builds a new tap
+set. Clearing CAL_EN therefore replaces the calibrated values by DG_SET and
+DT_SET, so software copies DG and DT into DG_SET and DT_SET first if it wants
+to keep them. The estimates and the subtraction run in both modes.
+
+1.9 Convergence
+---------------
+
+The loop settles at dg_p = g_p - g_mean and dt_p = delta_p - delta_mean, where
+g_mean and delta_mean are the means over the eight phases. The convergence
+test holds a run to this under the following conditions: no noise,
+``|g_p| <= 0.02``, ``|delta_p| <= 0.02`` sample, a pilot amplitude of at least
+256 codes, every hop in the pilot band, and SETTLE and WINDOW of at least
+2^(MU+4) valid words.
+After enough sweeps for the loop gain in use, every DG_p and DT_p read from
+the ring must lie within 128 LSB (2^-9) of 65536 times its settling value.
+
+After every update in calibration the eight DG values sum to a value between
+-7 and 0, and so do the eight DT values, unless an integrator saturated. This
+follows from the mean removal in section 3.6, and the convergence test checks
+it after every sweep.
+
+
+2. Units and pipeline
+=====================
+
+2.1 Units
+---------
+
+The block is one level, laid out flat. Its units are listed below with their
+clocks.
+
+==============  =================  ===========  ==========================================================
+Unit            Module             Clock        Function
+==============  =================  ===========  ==========================================================
+input           cal_input          aon, dp      input register, phase-group bit, valid-word counter
+tone generator  cal_nco            aon, dp      phase accumulator, lane phases, sin and cos tables
+filter          cal_fir            dp           4 lanes x NTAPS multipliers, tap registers and commit
+subtractor      cal_sub            dp           tone reconstruction, subtraction, output register
+gather          cal_gather         dp           eight residual slots for clk_h
+demodulator x8  cal_demod          h            LMS estimate per phase
+engine          cal_engine         q            hop sequencer, window sums, solver, fit, taps, memories
+ring node       cal_ring           ring         ring protocol, registers, configuration and status transfer
+clocks          cal_clocks         all          root mux, dividers, bypass muxes, root gates, ring mux
+resets          cal_resets         all          reset synchronizers, release sequencer, domain resets
+gating          cal_idle           aon          gate enables, configuration request into aon
+==============  =================  ===========  ==========================================================
+
+2.2 Datapath timing
+-------------------
+
+The datapath has a fixed latency and does not stall. Word N is on adc_* before
+clk_smp edge E0, and the table below gives the register that each later edge
+loads.
+
+====  ==============  ===========================================================
+Edge  Register        Content
+====  ==============  ===========================================================
+E0    R0 (aon)        data if adc_valid, valid and phase-group bit every edge, NCO phase
+E1    R1 (dp)         copy of R0, lane phases
+E2    R2, R3 (dp)     filter window (word N-1 in R3, N in R2, N+1 in R1), sin and cos
+E3    M1 (dp)         partial products, NCO values
+E4    M2 (dp)         products, tone stage 1 (samples the estimate copy)
+E5    S (dp)          sum of taps, tone stage 2
+E6    C (dp)          corrected sample y, tone T
+E7    O (dp)          residual e, chz_data and chz_valid
+E8    slots (dp)      residual with cos, sin and valid into the gather slot of its phase
+====  ==============  ===========================================================
+
+A word sampled at E0 leaves on chz_data after E7, seven cycles later.
+
+The phase-group bit is 0 in reset and toggles on every clk_smp edge after
+reset, valid or not, because the rotation of the converter does not stop. Lane
+j of a word whose group bit is g carries phase 4g + j. Consecutive cycles are
+neighbours in the filter window whatever their validity. Where the window of a
+sample (n - HALF to n + HALF) reaches into a cycle without adc_valid, only the
+centre tap is applied. Sample 4N + j needs word N - 1 when j < HALF and word
+N + 1 when j + HALF > 3. The input register holds its last word through a gap,
+and chz_data holds its last value while chz_valid is low.
+
+2.3 Loop latency
+----------------
+
+A residual that leaves the output register must change the subtraction within
+14 clk_smp cycles (the specification's limit). The budget below counts edges
+after edge t, at which the residual is loaded into O.
+
+===========================================================  ============  ======
+Step                                                         Edge, latest  Cycles
+===========================================================  ============  ======
+gather slot (E8)                                             t+1           1
+demodulator input register, next clk_h edge                  t+3           2
+estimate register, next clk_h edge                           t+5           2
+estimate copy in the subtractor (dp)                         t+6           1
+tone stage 1 samples the copy (E4 of a later word)           t+7           1
+tone stage 2, tone T, residual into O (E5 to E7)             t+10          3
+total                                                                      10
+===========================================================  ============  ======
+
+The loop latency is at most 10 cycles against the limit of 14, a margin of 4.
+The testbench measures it at the ports, from a change of chz_data caused by
+an input step to the first later change caused by the estimate update.
+
+
+3. Arithmetic
+=============
+
+Everything in this section is bit-exact except the CORDIC and the pilot
+response s_h, which are specified to a tolerance. The reference model matches
+the datapath bit for bit, and the testbench checks solver results against the
+tolerances of section 1.9. The shift >>> is arithmetic (floor). A
+division truncates toward zero. sat12 clamps to [-2048, 2047] and sat24 to
+the 24-bit signed range. Samples are 12-bit two's complement codes.
+
+3.1 Taps
+--------
+
+Taps are Q2.16 in 18-bit signed words. Tap index i = 0..NTAPS-1 has offset
+k = i - HALF, so i = 0 multiplies the latest sample x[n + HALF]. From DG16
+and DT16 of the phase (16-bit signed, LSB 2^-16 of gain and 2^-16 sample)::
+
+    w[0]  = 65536 - DG16
+    w[+1] = +DT16                                   w[-1] = -DT16
+    w[+2] = -(DT16 >>> 1)                           w[-2] = +(DT16 >>> 1)
+    w[+3] = +((DT16 * 21845 + 32768) >>> 16)        w[-3] = -w[+3]
+
+Identity taps (w[0] = 65536, all others 0) are loaded in reset.
+
+3.2 Filter
+----------
+
+For a sample of phase p whose whole window comes from valid cycles::
+
+    acc = sum over k of w_p[k] * x[n - k]
+    y   = sat12((acc + 32768) >>> 16)
+
+Otherwise acc = w_p[0] * x[n].
+
+3.3 NCO and tone
+----------------
+
+The phase accumulator P[15:0] (aon) advances by 4 INC every edge and resets
+to 0. INC[15:0] (aon) takes the hop increment from the engine every edge and
+resets to the reset value of HOP_BASE. For word N, ph0 and inc0 are the values
+of P (before its update) and INC at E0, and lane j has the phase
+phi_j = ph0 + j * inc0 (16-bit wrap).
+
+The sine uses a = phi[15:6] and a quarter table
+QT[i] = round(2047 sin(2 pi (i + 0.5) / 1024)) for i = 0..255. By quadrant
+a[9:8] the sine is QT[a[7:0]], QT[255 - a[7:0]], -QT[a[7:0]] or
+-QT[255 - a[7:0]]. cos(phi) = sin(phi + 16384). Both are 12-bit Q1.11.
+
+The tone and residual use the estimate copy of the phase of the lane, with
+I16 and Q16 the bits [23:8] of the estimates (LSB 1/16 code)::
+
+    T = (I16 * cos + Q16 * sin + 16384) >>> 15
+    e = sat12(y - T)
+
+3.4 Demodulator
+---------------
+
+The input register of demodulator p takes slot p {e, cos, sin, valid} every
+clk_h edge. On the next clk_h edge, if that valid is set::
+
+    I <= sat24(I + (((e * cos) <<< 1) >>> MU))
+    Q <= sat24(Q + (((e * sin) <<< 1) >>> MU))
+
+I and Q are 24-bit signed, LSB 2^-12 code, and reset to 0.
+
+3.5 Engine measurement
+----------------------
+
+The engine samples the eight estimates every clk_q edge. vdelta is the number
+of valid words since the previous clk_q edge, taken from a 16-bit valid-word
+counter. Settling counts vdelta until the count reaches SETTLE. In the window
+each clk_q cycle with vdelta != 0 adds I[23:8] and Q[23:8] of every phase,
+sign-extended, into 32-bit sums SI_p and SQ_p and adds vdelta to the window
+count, until the count reaches WINDOW (0 acts as 1). The hop then ends with
+acc_p[{bank, h}] += {SI_p, SQ_p}, each half with a 32-bit wrap.
+
+3.6 Solver, fit and update
+--------------------------
+
+For each hop the solver forms S = sum of P_p at full width and shifts all nine
+vectors right by one common n, the smallest for which both components of S
+fit in 22 bits signed. A 16-iteration CORDIC gives each magnitude (with the
+CORDIC gain) and angle. Each angle must lie within 4 LSB of the exact angle of
+the shifted vector. Each magnitude must lie within 2^-14 of the exact
+magnitude times the CORDIC gain, relative, or within 2 LSB, whichever is
+larger::
+
+    e_ph = sat16(((8 * mag_p - mag_S) << 16) / mag_S)        0 if mag_S = 0
+    a_ph = ang_S - ang_p                                      16-bit wrap, 0 if mag_S = 0
+
+The error table is written before the fit reads it. s_h is
+round(S(w_h) / (2 pi) * 65536) with w_h = 2 pi inc_h / 65536, and the value
+the engine uses must lie within 8 LSB of it. The fit uses exact integer sums
+and the DT16 of the phase in force when the fit runs::
+
+    gbar_p = (sum over h < H of e_ph) / H
+    u_ph   = a_ph + ((s_h * DT16_p) >>> 16)
+    tau_p  = sat16(((sum over h < H of inc_h * u_ph) << 16) / (sum over h < H of inc_h^2))
+
+The update runs only if CAL_EN is 1 when the fit ends. dg_p and dt_p are
+24-bit signed integrators with LSB 2^-24, and DG16 = dg[23:8], DT16 = dt[23:8].
+Intermediate values are wide enough not to wrap, and saturation is applied
+once at the end::
+
+    dg_p' = dg_p + ((gbar_p <<< 8) >>> LOOP_SHIFT)
+    dt_p' = dt_p + (((tau_p <<< 8) - dt_p) >>> LOOP_SHIFT)
+    dg_p  = sat24(dg_p' - ((sum of the eight dg_p') >>> 3))
+    dt_p  = sat24(dt_p' - ((sum of the eight dt_p') >>> 3))
+
+SWEEPS then counts up by one. In manual mode a captured configuration loads
+dg_p = DG_SET_p << 8 and dt_p = DT_SET_p << 8 without mean removal. After
+reset both integrators are 0.
+
+3.7 Tap set
+-----------
+
+After an update or a manual load the engine builds the NTAPS taps of every
+phase (section 3.1), writes them into the next tap bank at {p, i}
+sign-extended to 28 bits, and swaps the tap-bank pointer. It then reads the
+active bank one phase at a time into a one-phase shadow and commits it to the
+tap registers of the filter. TAPSETS counts up when phase 7 has been
+committed. A tap set requested while another is in progress starts when that
+one ends.
+
+The commit is a four-phase handshake from clk_q to clk_smp. The engine raises
+a request with a stable shadow. On the first clk_smp edge that sees the
+request, the tap registers of that phase load the shadow and the filter raises
+its acknowledge. The engine drops the request on seeing the acknowledge, the
+filter then drops the acknowledge, and the engine waits for that before the
+next phase. Words whose E3 edge comes after the load edge use the new taps. A
+pending request holds the clk_smp gate open (section 7).
+
+
+4. Memories
+===========
+
+All twelve macros are single-port and clocked by clk_q, and only the engine
+accesses them, so no two clocks meet on a macro. Their use and words are
+listed below.
+
+==================  ====  ================================  ========================  ==============================================
+Macro               Qty   Use                               Address                   Word
+==================  ====  ================================  ========================  ==============================================
+fakeram7_128x64     8     accumulators, one per phase       {bank, hop[5:0]}          {I sum[31:0], Q sum[31:0]}
+fakeram7_256x32     2     error table, phases 0-3 and 4-7   {phase[1:0], hop[5:0]}    {gain error[15:0], angle error[15:0]}
+fakeram7_64x28      2     tap banks, active and next        {phase[2:0], tap[2:0]}    one tap, Q2.16, sign-extended to 28 bits
+==================  ====  ================================  ========================  ==============================================
+
+Each macro sits behind a wrapper. The request, write enable, address and
+write data are captured by falling-edge clk_q flops that drive the macro
+pins, the macro clocks on the rising edge, and its output is registered on
+the next rising edge. A read requested in cycle c therefore gives its data
+after edge c + 2. Half of the 4 ns period is ample for the macro setup, and
+the macro hold (about 50 ps) is met without hold buffers.
+
+The engine clears all 128 words of every accumulator at each start of
+calibration, which includes the first start after a reset, and the solver
+clears each word of a bank behind its read. The error table and the tap banks
+are always written before they are read, so they need no clear. The hop-end
+read-modify-write and the solver can meet on one accumulator. They address
+different banks, so their order is free, and the engine completes both.
+
+
+5. Clocks and modes
+===================
+
+5.1 Structure
+-------------
+
+The clock structure is built from kit cells behind wrapper modules.
+
+::
+
+    clk_smp --+-- root mux (tst_mode: tst_clk) -- clk_root --+-- gate, always on ------- clk_aon (input, NCO phase, enables)
+    tst_clk --+                                             +-- gate (en_dp) ---------- clk_dp  (1 GHz datapath)
+                                                            +-- div2 -- bypass mux -- gate (en_h) -- clk_h (500 MHz)
+                                                            +-- div4 -- bypass mux -- gate (en_q) -- clk_q (250 MHz), hop_clk
+    ring_clk -- ring mux (tst_mode: tst_clk) -- clk_ring (100 MHz)
+
+The divider flops are the only flops on clk_root. Every other flop is on
+clk_aon, clk_dp, clk_h, clk_q or clk_ring. The always-on gate is the same
+cell as the other gates, so the always-on branch can be balanced with the
+gated leaves. After the divider clear both divider flops are 0, and on the
+next clk_root edge clk_h and clk_q rise together. The block forwards clk_q
+on hop_clk, and hop_idx is timed against that pin.
+
+5.2 Modes
+---------
+
+In func (tst_mode = 0) the dividers run, and clk_h and clk_q rise on clk_smp
+rising edges. In shift (tst_mode = 1) tst_clk drives every root, the bypass
+muxes skip the dividers, every gate passes, the resets are held inactive and
+every flop shifts on tst_clk. Scan chains are inserted after the floorplan.
+
+5.3 Crossings
+-------------
+
+Crossings among clk_aon, clk_dp, clk_h and clk_q are synchronous and timed
+register to register, with at most a capture enable or a mux select from the
+capturing domain between them. No multicycle path is used. The planned
+crossings carry residuals with cos and sin (dp to h), estimates (h to dp and h
+to q), taps and the hop increment (q to dp and aon), and valid counts (dp to
+q). ring_clk is asynchronous to all other clocks. Its crossings carry the
+configuration and status bundles, each qualified by a four-phase handshake
+through two-flop synchronizers. Every path between ring_clk and a converter
+clock is bounded by set_max_delay -ignore_clock_latency of 1.0 ns with
+set_false_path -hold, not by clock groups.
+
+5.4 Budget
+----------
+
+The targets hold at SS with 5% OCV. Setup uncertainty is 3% of each period
+and hold uncertainty 8 ps. Insertion delay is measured from the clk_smp port
+to register and macro clock pins, at SS. The limits are listed below.
+
+=========================  ==========  ===================
+Clock                      Period      Insertion, at most
+=========================  ==========  ===================
+clk_smp (aon and dp)       1.0 ns      350 ps
+clk_h                      2.0 ns      420 ps
+clk_q, hop_clk             4.0 ns      420 ps
+ring_clk                   10 ns
+tst_clk (shift)            10 ns
+=========================  ==========  ===================
+
+Skew must stay within 80 ps within each domain and between launch and capture
+of every crossing pair among clk_smp, clk_h and clk_q, as the timer reports
+it with the derates and common-path removal. The 80 ps is split as follows.
+
+=========================================================  ========
+Share                                                      Budget
+=========================================================  ========
+mean offset between the clk_smp tree and a divided tree    10 ps
+launch register from the mean of its tree                  20 ps
+capture register from the mean of its tree                 20 ps
+5% derate on about 540 ps of unshared branch               30 ps
+total                                                      80 ps
+=========================================================  ========
+
+The divided trees start about 100 ps late, after the divider flop and the
+bypass mux, so their compact sink groups get shallower trees. Whichever branch
+is early after the build gets delay cells at its root. Clock buffers are LVT
+and are routed on M5 to M7 with a non-default rule. The macros hang on the
+clk_q register tree.
+
+
+6. Resets
+=========
+
+rst_n resets the converter domains (aon, dp, h and q) and ring_rst_n the
+ring domain. Each is asserted asynchronously through a reset synchronizer and
+released through it after two edges. All other flops reset synchronously,
+because ASAP7 scan flops have no asynchronous reset. In shift mode tst_mode
+holds both resets inactive.
+
+When the converter synchronizer asserts, the dividers are cleared once and
+then run on through the reset, and every gate enable is forced to 1, so every
+domain sees edges while in reset. After release the sequencer counts at least
+16 clk_smp cycles and then releases the four domain resets together on an
+edge at which clk_dp, clk_h and clk_q all rise. Each domain reset is a flop in
+its domain. The count of 16 gives clk_q, the slowest domain, at least four
+edges in reset.
+
+Each reset alone has the effect given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - In reset
+     - After release
+   * - rst_n alone
+     - Input, NCO, filter (identity taps), estimates, engine (integrators 0,
+       hop 0, counters 0) and outputs (chz_valid 0, hop_idx 0) are reset. The
+       ring node keeps its registers and forwards frames. Accesses other than
+       ID and RSTAT are answered ERR_RESET and writes are discarded.
+     - The ring node sends every register again, so the copies equal what a
+       ring read returns. With CAL_EN 1 calibration starts and clears both
+       banks. With CAL_EN 0 the manual load builds taps from DG_SET and
+       DT_SET.
+   * - ring_rst_n alone
+     - Ring registers take their reset values and ring_out carries idle
+       words. The converter domains keep their copies, and data, estimates and
+       calibration go on.
+     - The ring node sends every register again, now at reset values. CAL_EN 0
+       stops calibration, and the manual load returns the taps to identity. MU
+       returns to 6 and SUB_EN to 1.
+
+A handshake that a reset cuts short restarts from its idle state on both
+sides, and neither side replays a stale transfer.
+
+
+7. Idle clock gating
+====================
+
+With adc_valid low and clk_smp running, the root gates stop the datapath,
+clk_h and clk_q trees once their work is done. Each gate enable is an aon
+flop, and no root gate takes a port directly. The activity count act_cnt (5
+bits, aon) reloads to 31 when the registered adc_valid is 1 and otherwise
+counts down to 0. The last valid word reaches the estimate copy in the
+subtractor about 13 cycles after E0, so 31 cycles cover the drain with
+margin. The conditions that hold each gate open are listed below.
+
+==========  ===================================================================================
+Gate        Held open by
+==========  ===================================================================================
+always on   always
+en_dp       reset, adc_valid, act_cnt != 0, configuration request, configuration hold, tap commit pending
+en_h        reset, adc_valid, act_cnt != 0, configuration request, configuration hold
+en_q        reset, adc_valid, act_cnt != 0, configuration request, configuration hold, engine busy
+==========  ===================================================================================
+
+The configuration request is the ring request synchronized into the aon
+domain. The configuration hold keeps all three gates open for 8 aon cycles
+after that request falls, so that the h and dp copies of MU and SUB_EN load.
+The engine is busy while it clears, solves, builds, copies or commits taps,
+acknowledges a configuration, or has a status change that the ring has not
+yet captured in a snapshot. The last condition keeps the status copy in the
+ring current when every gate has closed.
+
+The first valid word after a gap is held by the always-on input register and
+enters the datapath when the gate opens one edge later. The phase-group bit
+and the NCO phase are always on, so the labels and the pilot phase survive any
+gap. Idle standard-cell power must be at most 15% of the sustained run's at
+SS, and is also reported at TT.
+
+
+8. Sizing
+=========
+
+NTAPS is 5. After the first synthesis and placement NTAPS is set to the odd
+value from 3 to 7 whose placed count is nearest 50,000 standard cells,
+counted in the placed and repaired database without tap, fill, decap and
+clock-tree cells. Each pair of taps adds 8 multipliers and 8 x 2 x 18 tap
+flops, about 9,000 cells.
+
+The planning estimates by unit, at NTAPS = 5, are listed below. They are
+estimates for the floorplan only.
+
+==============================  ================
+Unit                            Cells, estimate
+==============================  ================
+input                           300
+filter                          22,000
+NCO                             3,000
+subtractor                      6,000
+gather                          400
+demodulators (8)                10,500
+engine                          8,000
+ring node                       2,500
+clocks and resets               100
+synthesized total               about 53,000
+growth in placement             5,000 to 9,000
+==============================  ================
+
+The die is derived from these estimates. About 10,000 flops at 0.36 um2 as
+scan flops and 43,000 other cells at about 0.093 um2 give about 7,600 um2 of
+cells. The macros take 3,770 um2 (8 x 16.72 x 21.6, 2 x 8.36 x 42.0 and
+2 x 14.63 x 6.0 um). At the starting utilization of 54% the core needs about
+21,050 um2, and a 1.5:1 outline gives about 178 x 119 um. These are planning
+estimates. At RTL freeze the measured synthesis area replaces them, and the
+outline is fixed from it by the same rule.
+
+
+9. Floorplan
+============
+
+The die is a 1.5:1 rectangle, wide along the data flow. The sketch below
+shows the planned arrangement.
+
+::
+
+    north  [ERR0]|ch|[ERR1]  [ACC0]|ch|[ACC1][ACC2]|ch|[ACC3]    demodulators 0..7 below the
+                             [ACC4]|ch|[ACC5][ACC6]|ch|[ACC7]    accumulators, above the subtractor
+    west   input | filter, lanes 0..3 | NCO | subtractor, gather | output          east
+    south  [TAP0]|ch|[TAP1] tap copy | engine | ring node | test logic
+           hop_clk, hop_idx, ring and scan pins along the south edge
+
+The 1 GHz path runs west to east through a macro-free band in the middle of
+the die. Its lanes are stacked north to south in the order of the pins, with
+lane 0 at the north end on both the west and the east edge. clk_smp, rst_n and
+adc_valid enter between lanes 1 and 2. The root gates and dividers sit at the
+centroid of their sinks and are fed by a trunk from the clk_smp pin.
+
+The macros have all signal pins on one edge (M4), so they stand in facing
+pairs, one mirrored (MY) and one in R0, with the pins toward a channel between
+them. Every channel beside a macro is at least 14 um wide, because narrower
+rows beside a macro get no taps. The sizes that follow from this are listed
+below.
+
+=============================  ==================================  ================
+Group                          Arrangement                         Size
+=============================  ==================================  ================
+accumulators                   two tiers of four along the north   94.9 x 43.2 um
+                               edge, two facing pairs per tier
+error table                    one facing pair, north edge         30.7 x 42.0 um
+tap banks                      one facing pair, south edge         43.3 x 6.0 um
+north band                     both groups and a 14 um channel     139.6 x about 45 um
+=============================  ==================================  ================
+
+A tier is 4 x 16.72 um of macro and two 14 um channels wide. The tiers abut,
+because no pins face between them. The north band leaves about 38 um of the
+planned width for standard cells beside it. The demodulators sit between the
+subtractor and the accumulators, and the tap banks sit on the south edge near
+the tap registers of the filter.
+
+Pins are placed by script on their edges, in lane order. There are 51 on the
+west edge, 49 on the east edge and 60 on the south edge. On the planned
+outline that is an average pitch of 2.3 um on the west edge and 3.0 um on the
+south edge.
+
+
+10. Power grid
+==============
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The grid consists
+of M1 rails, M2 followpins, M5 and M6 straps, and an M8 and M9 mesh whose M9
+straps are the supply pins of the block, joined by the SoC. The macros have
+their power pins on M4 and are reached by M5 straps over them.
+
+The 3% static IR-drop limit per rail is shared with the SoC. The block takes
+1.5% from its M9 pins down, 9.45 mV at 0.63 V, at SS. The macro powers used
+in the analysis are listed below.
+
+=================  =====  ==============  ==============
+Macro              Qty    Power, each     Power, total
+=================  =====  ==============  ==============
+fakeram7_128x64    8      1.2 mW          9.6 mW
+fakeram7_256x32    2      1.5 mW          3.0 mW
+fakeram7_64x28     2      0.8 mW          1.6 mW
+total                                     14.2 mW
+=================  =====  ==============  ==============
+
+At 0.63 V the macros draw about 22.5 mA. The standard-cell power comes from
+the activity of the sustained testbench run. SLVT is at most 32% of the
+instances and LVT is unrestricted. LVT is the default, and SLVT is used only
+where timing repair needs it.
