@@ -1,0 +1,188 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# gen_cases.py  Correction filter vectors for the testbench
+# ----------------------------------------------------------------------------
+
+import argparse
+import filecmp
+import sys
+import tempfile
+from pathlib import Path
+
+import numpy as np
+
+import calmodel as cal
+
+ROOT = Path(__file__).resolve().parent.parent
+PACKAGE = ROOT / "rtl" / "cal_pkg.sv"
+CASES = ROOT / "tests" / "cases"
+FLUSH_CYCLES = 8
+
+
+# ============================================================================
+# Stimulus
+# ============================================================================
+
+def gap_pattern(rng, cycles, lengths, gap_chance):
+    valid = np.ones(cycles, bool)
+    c = 0
+    while c < cycles:
+        if rng.random() < gap_chance:
+            length = int(rng.choice(lengths))
+            valid[c:c + length] = False
+            c += length
+        c += 1 + int(rng.integers(0, 12))
+    return valid
+
+
+def tone_words(cycles, cycles_per_turn, amplitude, phase):
+    n = np.arange(cycles * cal.LANES)
+    values = np.round(amplitude * np.cos(2 * np.pi * n / cycles_per_turn + phase))
+    return np.clip(values, cal.SAMPLE_MIN, cal.SAMPLE_MAX).astype(np.int64).reshape(cycles, cal.LANES)
+
+
+def fir_identity(rng):
+    cycles = 2000
+    data = rng.integers(cal.SAMPLE_MIN, cal.SAMPLE_MAX + 1, (cycles, cal.LANES))
+    valid = np.ones(cycles, bool)
+    return data, valid, [0] * 8, [0] * 8
+
+
+def fir_taps(rng):
+    dg_set = [-20000, 12000, -3000, 517, 0, 32767, -32768, 7001]
+    dt_set = [3001, -2500, 15000, -32768, 32767, 101, -7003, 0]
+
+    blocks = [
+        rng.integers(cal.SAMPLE_MIN, cal.SAMPLE_MAX + 1, (1200, cal.LANES)),
+        tone_words(900, 13.7, 1900, 0.4),
+        tone_words(600, 3.1, 1200, 1.1) + rng.integers(-300, 301, (600, cal.LANES)),
+    ]
+    data = np.clip(np.concatenate(blocks), cal.SAMPLE_MIN, cal.SAMPLE_MAX)
+    cycles = len(data)
+    valid = gap_pattern(rng, cycles, [1, 1, 1, 2, 3, 5, 7, 9, 40], 0.12)
+
+    # Leading gap, an isolated word and a long gap
+    valid[:3] = False
+    valid[3] = True
+    valid[4] = False
+    valid[5:40] = True
+    valid[40:41] = False
+    valid[41] = True
+    valid[42:45] = False
+    valid[1500:1563] = False
+    return data, valid, dg_set, dt_set
+
+
+def fir_sat(rng):
+    dg_set = [-32768, -32768, -16384, -32768, 32767, -32768, -30000, -32768]
+    dt_set = [32767, -32768, 32767, 20000, -32768, 32767, -32768, -20000]
+    patterns = [
+        np.full((150, cal.LANES), 2047),
+        np.full((150, cal.LANES), -2048),
+        np.tile([2047, -2048, 2047, -2048], (150, 1)),
+        np.tile([-2048, -2048, 2047, 2047], (150, 1)),
+        np.where(rng.random((400, cal.LANES)) < 0.5, 2047, -2048),
+        rng.integers(cal.SAMPLE_MIN, cal.SAMPLE_MAX + 1, (400, cal.LANES)),
+    ]
+    data = np.concatenate(patterns)
+    valid = gap_pattern(rng, len(data), [1, 3, 20], 0.05)
+    valid[:2] = False
+    return data, valid, dg_set, dt_set
+
+
+CASE_BUILDERS = {
+    "fir_identity": fir_identity,
+    "fir_taps": fir_taps,
+    "fir_sat": fir_sat,
+}
+
+
+# ============================================================================
+# Files
+# ============================================================================
+
+def write_case(folder, name, data, valid, dg_set, dt_set, ntaps, rng):
+    # Invalid cycles carry random data, which the input register must ignore
+    data = np.where(valid[:, None], data, rng.integers(cal.SAMPLE_MIN, cal.SAMPLE_MAX + 1, data.shape))
+    data = np.concatenate((data, rng.integers(cal.SAMPLE_MIN, cal.SAMPLE_MAX + 1, (FLUSH_CYCLES, cal.LANES))))
+    valid = np.concatenate((valid, np.zeros(FLUSH_CYCLES, bool)))
+
+    taps = cal.tap_table(dg_set, dt_set, ntaps)
+    corrected = cal.fir_stream(data, valid, taps, ntaps, first_group=0)
+
+    ring = [f"{cal.REGISTERS['CTRL'][0]:02x}0000"]
+    ring += [f"{cal.ADDR_DG_SET + p:02x}{dg_set[p] & 0xFFFF:04x}" for p in range(cal.PHASES)]
+    ring += [f"{cal.ADDR_DT_SET + p:02x}{dt_set[p] & 0xFFFF:04x}" for p in range(cal.PHASES)]
+    stream = [f"{(int(v) << 48) | cal.pack_word(words):013x}" for words, v in zip(data, valid)]
+    expected = [f"{cal.pack_word(words):012x}" for words in corrected[valid]]
+
+    (folder / f"{name}.ring.hex").write_text("\n".join(ring) + "\n")
+    (folder / f"{name}.in.hex").write_text("\n".join(stream) + "\n")
+    (folder / f"{name}.out.hex").write_text("\n".join(expected) + "\n")
+    return len(stream), len(expected)
+
+
+def write_all(folder, ntaps):
+    folder.mkdir(parents=True, exist_ok=True)
+    rows = []
+    for index, (name, builder) in enumerate(CASE_BUILDERS.items()):
+        rng = np.random.default_rng(1000 + index)
+        data, valid, dg_set, dt_set = builder(rng)
+        cycles, words = write_case(folder, name, data, valid, dg_set, dt_set, ntaps, rng)
+        rows.append((name, cycles, words))
+
+    lines = [
+        "The files below are generated by python3 model/gen_cases.py (run from the repository root).",
+        "Do not edit them; run the command again after any change to NTAPS or to the model.",
+        "",
+        f"NTAPS {ntaps}",
+        "",
+        f"{'file':<24}{'lines':>8}",
+    ]
+    for name, cycles, words in rows:
+        lines.append(f"{name + '.ring.hex':<24}{17:>8}")
+        lines.append(f"{name + '.in.hex':<24}{cycles:>8}")
+        lines.append(f"{name + '.out.hex':<24}{words:>8}")
+    lines += [
+        "",
+        "Line 0 of each .in.hex is driven in a cycle whose phase-group bit is 0 (the first cycle",
+        "after the converter reset ends, or an even number of cycles later), and adc_valid is low",
+        "in the cycle before it.",
+    ]
+    (folder / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
+
+
+# ============================================================================
+# Command line
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the correction filter vectors.")
+    parser.add_argument("--ntaps", type=int, help="taps per phase (default: NTAPS in rtl/cal_pkg.sv)")
+    parser.add_argument("--out", type=Path, default=CASES, help="output folder")
+    parser.add_argument("--check", action="store_true", help="compare with the files in the output folder")
+    args = parser.parse_args()
+
+    ntaps = args.ntaps or cal.read_ntaps(PACKAGE)
+    cal.check_ntaps(ntaps)
+
+    if not args.check:
+        write_all(args.out, ntaps)
+        print(f"wrote {args.out} for NTAPS {ntaps}")
+        return 0
+
+    with tempfile.TemporaryDirectory() as scratch:
+        fresh = Path(scratch)
+        write_all(fresh, ntaps)
+        names = sorted(path.name for path in fresh.iterdir())
+        _, mismatch, missing = filecmp.cmpfiles(fresh, args.out, names, shallow=False)
+        stale = mismatch + missing
+        if stale:
+            print(f"stale for NTAPS {ntaps}: {' '.join(stale)}; run python3 model/gen_cases.py")
+            return 1
+    print(f"{args.out} is current for NTAPS {ntaps}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
