@@ -1,0 +1,29 @@
+// ----------------------------------------------------------------------------
+// fakeram7_64x28.sv  Behavioural model of the 64x28 SRAM macro
+// ----------------------------------------------------------------------------
+
+module fakeram7_64x28 (
+  output logic [27:0] rd_out,
+  input  logic [5:0]  addr_in,
+  input  logic        we_in,
+  input  logic [27:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [27:0] mem [64];
+
+  // Read before write, plain overwrite
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
