@@ -77,8 +77,10 @@ The findings, their fixes and the runs that cover them are listed below.
        chz_valid and hop_idx stay unknown through a reset at power-up with
        adc_valid low.
      - high
-     - Every gate is held open in reset, the dividers are cleared once and
-       then run, and each domain sees at least four of its edges in reset.
+     - Every gate is held open in reset, the divided ones on their division
+       phase. The phase runs free through the reset and is cleared once when
+       the synchronizer releases, and each domain sees at least five of its
+       edges in reset after the clear.
      - reset_conv, reset_ring, four-state simulation after reset
    * - L2
      - Toggle handshakes break when one side resets. After an odd number of
@@ -116,8 +118,10 @@ The findings, their fixes and the runs that cover them are listed below.
        macro inputs have no room.
      - high
      - Accumulators in two tiers of facing pairs, the error table in its own
-       pair, channels of at least 14 um. Macro inputs launch on the falling
-       edge of clk_q, so the macro hold needs no buffers.
+       pair, channels of at least 14 um. The macros take their inputs from the
+       engine on the rising clk_q edge. Their 50 ps hold is met by clocking
+       them about 40 to 60 ps ahead of the engine registers and by hold
+       repair.
      - CI floorplan check, placement, timing (hold at FF on macro pins)
    * - B2
      - Crossing skew adds up to 107 to 147 ps against 80 ps, from the divider
@@ -125,17 +129,18 @@ The findings, their fixes and the runs that cover them are listed below.
        unshared branches.
      - high
      - The 80 ps is split into 10 ps of mean offset, 20 ps per register from
-       its tree mean and about 30 ps of derate. The divided trees are shallower
-       and the early branch gets delay cells.
+       its tree mean and about 30 ps of derate. The divider offset is removed
+       by construction. The divided clocks are gated root pulses, one gate each
+       like the clk_smp tree, and the early branch gets delay cells.
      - skew and insertion-delay script on the routed design, timing
    * - B3
      - Always-on flops on clk_root clock 125 to 175 ps ahead of the gated
        leaves they feed, and the adc_valid port register fails the port
        register check.
      - high
-     - Only the divider flops sit on clk_root. The always-on branch has
-       an always-enabled gate of the same cell and is balanced with the gated
-       leaves.
+     - The always-on branch has a gate of the same cell as the gated leaves
+       and is balanced with them. Its enable comes from a register on clk_root
+       held at 1, the only register on clk_root.
      - skew and insertion-delay script, timing (port registers)
    * - B4
      - Counting placement growth, NTAPS = 5 places about 62,000 cells, 24%
@@ -198,6 +203,6 @@ The findings, their fixes and the runs that cover them are listed below.
 =============
 
 The runs workload (throughput and the activity for power), latency (loop
-latency at the ports) and shift (clock bypass in shift mode) cover
-requirements rather than findings. Results of every run are recorded in
+latency at the ports) and shift (tst_clk through every gate in shift mode)
+cover requirements rather than findings. Results of every run are recorded in
 runs/.

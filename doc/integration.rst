@@ -38,12 +38,15 @@ M7 for signals and M8 and M9 only for its grid.
 clk_smp comes from the data clock pin of the converter at 1.0 GHz. Its
 insertion delay inside the block is at most 350 ps to clk_smp sinks and
 420 ps to the divided clk_h and clk_q sinks, which matches the timing model of
-the converter. The block divides clk_smp by 2 and 4 itself.
+the converter. The block makes clk_h and clk_q itself by passing every second
+and every fourth clk_smp pulse through clock gates.
 
 The block forwards clk_q on hop_clk, and hop_idx is timed 1.8 ns against
-hop_clk at its pin. hop_clk is the gated clk_q, so it stops while the block is
-idle and runs through a converter reset. The tone generator must take hop_idx
-on hop_clk and must not need hop_clk while it is stopped.
+hop_clk at its pin. hop_clk is a 0.5 ns high pulse every 4 ns, not a clock of
+even duty cycle, and its rising edges coincide with clk_smp rising edges.
+hop_clk is the gated clk_q, so it stops while the block is idle and runs
+through a converter reset. The tone generator must take hop_idx on the rising
+edge of hop_clk and must not need hop_clk while it is stopped.
 
 tst_clk drives every flop in shift mode. tst_mode selects the mode and must be
 held at 0 in functional operation. In the delivered SDC, mode func holds
@@ -57,7 +60,7 @@ rst_n resets the converter domains of a copy and ring_rst_n its ring domain.
 Both are asserted asynchronously and released inside the block through
 synchronizers, so the SoC needs no timing between them and the clocks. clk_smp
 must run for the converter reset to take effect and to end. The converter
-domains leave reset about 20 clk_smp cycles after rst_n rises, and
+domains leave reset 27 or 28 clk_smp cycles after rst_n rises, and
 RSTAT.CONV_READY then reads 1.
 
 The resets may be released in either order. When either reset ends, the ring

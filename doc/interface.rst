@@ -24,7 +24,7 @@ adc_data     in    48     clk_smp     west   four samples, lane j in bits 12j+11
 adc_valid    in    1      clk_smp     west   adc_data holds a valid word
 chz_data     out   48     clk_smp     east   corrected samples, same lane order
 chz_valid    out   1      clk_smp     east   chz_data holds a valid word
-hop_clk      out   1                  south  forwarded clk_q, 250 MHz, gated with the clk_q tree
+hop_clk      out   1                  south  forwarded clk_q, a 0.5 ns pulse every 4 ns, gated
 hop_idx      out   6      hop_clk     south  hop index to the tone generator
 ring_clk     in    1                  south  register ring clock, 100 MHz, asynchronous to all others
 ring_rst_n   in    1      async       south  ring-domain reset, active low
@@ -40,9 +40,9 @@ scan_out     out   8      tst_clk     south  scan chain outputs
 Samples are 12-bit two's complement. Lane 0 is the earliest sample of the
 cycle. In the RTL scan_en and scan_in are unused and scan_out is tied to 0.
 After scan insertion eight chains run from scan_in to scan_out. In shift mode
-tst_clk drives every flop, the dividers are bypassed, every clock gate passes
-and both resets are held inactive. tst_mode is 0 in functional operation and
-changes only while the block is idle.
+tst_clk drives every flop, every clock gate passes it and both resets are held
+inactive. tst_mode is 0 in functional operation and changes only while the
+block is idle.
 
 
 2. Timing at the ports
@@ -95,12 +95,14 @@ corrected samples.
 3.3 Tone generator
 ------------------
 
-hop_clk is clk_q, gated with its tree. It runs whenever the engine or the
-datapath is active, through every reset of the converter domains and while a
-configuration transfer is in progress, and it stops in idle. hop_idx changes
-only on a hop_clk rising edge, and the tone generator must not need hop_clk
-while it is stopped. hop_idx holds while CAL_EN is 0 and while a sweep end
-waits for the solver.
+hop_clk is clk_q, gated with its tree. clk_q is made by passing every fourth
+clk_smp pulse, so hop_clk is high for 0.5 ns and low for 3.5 ns, and its
+rising edges coincide with clk_smp rising edges. It runs whenever the engine
+or the datapath is active, through every reset of the converter domains and
+while a configuration transfer is in progress, and it stops in idle. hop_idx
+changes only on a hop_clk rising edge, and the tone generator must not need
+hop_clk while it is stopped. hop_idx holds while CAL_EN is 0 and while a sweep
+end waits for the solver.
 
 3.4 Reset behaviour
 -------------------
@@ -114,7 +116,7 @@ adc_data, adc_valid  ignored                                     used as normal
 chz_data, chz_valid  0 and 0                                     as normal
 hop_clk              runs                                        as normal
 hop_idx              0                                           as normal
-ring_in              as normal, claims answered ERR_RESET        dropped
+ring_in              as normal, see section 4.3                  dropped
 ring_out             as normal                                   0 (idle) from the next ring_clk edge
 scan_out             no meaning in mode func                     no meaning in mode func
 ===================  ==========================================  =====================================
@@ -122,14 +124,15 @@ scan_out             no meaning in mode func                     no meaning in m
 With clk_smp running, chz_data and chz_valid reach 0 within 8 clk_smp edges
 after rst_n falls, and hop_idx reaches 0 within 16.
 
-The converter domains leave reset about 20 clk_smp cycles after rst_n rises,
-after two synchronizer stages, a count of at least 16 cycles and the
-alignment to a clk_q edge. The first word accepted is the one presented in
-the cycle after the release edge. The ring domain accepts a frame whose
-header arrives from the third ring_clk edge after ring_rst_n rises. Words
-that arrive earlier are dropped, so the ring master sends idle words until
-then. A data word of a cut frame that arrives after that point is taken as a
-header if its bit 15 is set.
+The converter domains leave reset on the 27th clk_smp edge after rst_n rises,
+after two synchronizer stages, the clear of the division phase, a count of 20
+cycles and the alignment to a clk_q edge. The count is one edge longer if
+rst_n rises too close to the first edge to be taken on it. The first word
+accepted is the one presented in the cycle after the release edge. The ring
+domain accepts a frame whose header arrives from the third ring_clk edge after
+ring_rst_n rises. Words that arrive earlier are dropped, so the ring master
+sends idle words until then. A data word of a cut frame that arrives after
+that point is taken as a header if its bit 15 is set.
 
 
 4. Register ring
@@ -184,22 +187,26 @@ copy answers 0xA003 0x0006 after reset.
 
 The status of a claimed request is decided in the following order:
 
-1. An unlisted address, or a write to a read-only register, gives ERR_ADDR
-   and has no effect.
-2. While the converter domains are in reset (RSTAT.CONV_READY = 0), an access
-   to any register other than ID and RSTAT gives ERR_RESET, and a write is
+1. A read of ID or RSTAT is OK in every state, and a write to either gives
+   ERR_ADDR.
+2. While the converter domains are in reset (RSTAT.CONV_READY = 0), every
+   other address, unmapped ones included, gives ERR_RESET, and a write is
    discarded.
-3. Otherwise the status is OK.
+3. An unmapped address, or a write to a read-only register, gives ERR_ADDR
+   and has no effect.
+4. Otherwise the status is OK.
 
 
 5. Registers
 ============
 
-Registers are 16 bits wide. Bits above a field are ignored on a write and
-read as 0. Configuration registers (RW) live in the ring domain and are
-copied to the converter domains by the transfer of section 6. Status
-registers (RO) are read from the last status snapshot that the ring has
-captured. The register map is listed below.
+Registers are 16 bits wide, and bits above a field read as 0. A write to CTRL
+keeps bits [1:0] only. The clamps of MU, LOOP_SHIFT and HOP_COUNT apply to
+the whole 16-bit value written, so 0xFFFF written to MU gives 12.
+Configuration registers (RW) live in the ring domain and are copied to the
+converter domains by the transfer of section 6. Status registers (RO) are
+read from the last status snapshot that the ring has captured. The register
+map is listed below.
 
 ==========  ===========  ======  ======  ==================================================================
 Address     Name         Access  Reset   Bits and meaning
@@ -227,10 +234,14 @@ Address     Name         Access  Reset   Bits and meaning
 ==========  ===========  ======  ======  ==================================================================
 
 CONV_READY is 1 when the ring domain sees the converter domains out of reset.
-CFG_BUSY is 1 while a configuration transfer is in progress or due. CAL_RUNNING
-is 1 while the hop sequencer runs, including the clear at the start of
-calibration. SOLVE_BUSY covers the solve, fit and update, and TAP_BUSY the
-building, copying and committing of a tap set.
+The ring takes the converter reset from the combined reset of the converter
+domains (rst_any) through a two-flop synchronizer. rst_any covers the release
+sequencer and all four domain resets and is known from the first reset edges
+on. CFG_BUSY is 1 while a configuration transfer is pending or running, and
+throughout a converter reset. CAL_RUNNING is 1 while the hop sequencer runs,
+including the clear at the start of calibration. SOLVE_BUSY covers the solve,
+fit and update, and TAP_BUSY the building, copying and committing of a tap
+set.
 
 Phase increments count 65536 per sample of the 4 GS/s stream, so 47 is about
 2.87 MHz. Every hop in use must lie in the pilot band, 26214 to 32604. In
@@ -239,11 +250,12 @@ DT_SET into the integrators and builds a tap set. After rst_n with CAL_EN = 0,
 TAPSETS therefore reads 1 once the tap set of the first transfer has been
 committed.
 
-While CONV_READY is 0 the status copy in the ring holds its reset values, so
-the first status read after the converter domains leave reset returns either
-those values or a newer snapshot. When every clock gate has closed, the status
-copy equals the status of the engine, because the engine holds its clock on
-until a snapshot taken after its last status change has been captured.
+After a ring reset, and while CONV_READY is 0, the status copy in the ring
+reads its reset values until the next snapshot arrives. The first status read
+after either reset ends therefore returns either those values or a newer
+snapshot. When every clock gate has closed, the status copy equals the status
+of the engine, because the engine holds its clock on until a snapshot taken
+after its last status change has been captured.
 
 
 6. Configuration and status transfer
@@ -254,16 +266,18 @@ starts a transfer of the whole configuration to the converter domains. A
 transfer also starts when the ring reset ends and when the ring domain sees
 the converter reset end, so the copies always equal what a ring read returns.
 
-The transfer is a four-phase handshake. The ring holds the configuration
-bundle stable and raises a request. The request is synchronized into the
-always-on domain, where it opens every clock gate. On the first clk_q edge
-that sees the request, the engine captures the whole bundle and raises its
-acknowledge. The ring drops the request on seeing the acknowledge, and the
-engine then drops the acknowledge. CFG_BUSY clears when the ring sees the
-acknowledge low and no further transfer is due. The clk_h copy of MU and the
-clk_smp copy of SUB_EN load from the engine copy on every edge of their
-clock. The gates stay open for 8 clk_smp cycles after the request falls so
-that these copies load.
+The transfer is a four-phase handshake. When a transfer starts, the ring loads
+the configuration bundle, a register set of its own that holds until the next
+start, and raises a request. Writes during a transfer therefore cannot change
+what the engine captures, and they cause one more transfer. The request is
+synchronized into the always-on domain, where it opens every clock gate. On
+the first clk_q edge that sees the request, the engine captures the whole
+bundle and raises its acknowledge. The ring drops the request on seeing the
+acknowledge, and the engine then drops the acknowledge. CFG_BUSY clears when
+the ring sees the acknowledge low and no further transfer is due. The clk_h
+copy of MU and the clk_smp copy of SUB_EN load from the engine copy on every
+edge of their clock. The gates stay open for 8 clk_smp cycles after the
+request falls so that these copies load.
 
 The engine uses each field of its copy at a fixed point, listed below.
 
@@ -319,8 +333,9 @@ has a defined outcome, or its order is free and both requests complete.
    * - Hop-end read-modify-write against the solver on one accumulator
      - They address different banks. The order is free and both complete.
    * - Ring access while the converter domains are in reset
-     - ERR_RESET, and a write is discarded. ID and RSTAT always answer. The
-       node keeps forwarding frames for other positions.
+     - ERR_RESET for every address other than ID and RSTAT, unmapped ones
+       included, and a write is discarded. A read of ID or RSTAT answers OK.
+       The node keeps forwarding frames for other positions.
    * - Ring access while the ring domain is in reset
      - The words are dropped and ring_out carries idle words.
    * - Ring access while clock gates are closed
@@ -340,9 +355,10 @@ has a defined outcome, or its order is free and both requests complete.
      - The sweep ends at the end of the current hop. The solve uses the new
        count and clears all 64 words of its bank.
    * - Configuration write during a transfer
-     - The ring register changes at once and one more transfer follows, for
-       any number of writes during the transfer. CFG_BUSY stays 1 until the
-       last transfer ends.
+     - The ring register changes at once, but the engine captures the bundle
+       loaded when the transfer started. One more transfer follows, for any
+       number of writes during the transfer. CFG_BUSY stays 1 until the last
+       transfer ends.
    * - Converter reset during a transfer
      - The engine drops its acknowledge. The ring completes the handshake when
        the converter domains leave reset and then sends every register again.

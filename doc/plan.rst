@@ -213,9 +213,9 @@ it after every sweep.
 The block is one level, laid out flat. Its units are listed below with their
 clocks.
 
-==============  =================  ===========  ==========================================================
+==============  =================  ===========  ======================================================================
 Unit            Module             Clock        Function
-==============  =================  ===========  ==========================================================
+==============  =================  ===========  ======================================================================
 input           cal_input          aon, dp      input register, phase-group bit, valid-word counter
 tone generator  cal_nco            aon, dp      phase accumulator, lane phases, sin and cos tables
 filter          cal_fir            dp           4 lanes x NTAPS multipliers, tap registers and commit
@@ -224,10 +224,10 @@ gather          cal_gather         dp           eight residual slots for clk_h
 demodulator x8  cal_demod          h            LMS estimate per phase
 engine          cal_engine         q            hop sequencer, window sums, solver, fit, taps, memories
 ring node       cal_ring           ring         ring protocol, registers, configuration and status transfer
-clocks          cal_clocks         all          root mux, dividers, bypass muxes, root gates, ring mux
-resets          cal_resets         all          reset synchronizers, release sequencer, domain resets
+clocks          cal_clocks         all          root mux, root gates, always-on gate enable, ring mux
+resets          cal_resets         all          reset synchronizers, division phase, release sequencer, domain resets
 gating          cal_idle           aon          gate enables, configuration request into aon
-==============  =================  ===========  ==========================================================
+==============  =================  ===========  ======================================================================
 
 2.2 Datapath timing
 -------------------
@@ -236,21 +236,25 @@ The datapath has a fixed latency and does not stall. Word N is on adc_* before
 clk_smp edge E0, and the table below gives the register that each later edge
 loads.
 
-====  ==============  ===========================================================
+====  ==============  ============================================================================
 Edge  Register        Content
-====  ==============  ===========================================================
+====  ==============  ============================================================================
 E0    R0 (aon)        data if adc_valid, valid and phase-group bit every edge, NCO phase
 E1    R1 (dp)         copy of R0, lane phases
-E2    R2, R3 (dp)     filter window (word N-1 in R3, N in R2, N+1 in R1), sin and cos
-E3    M1 (dp)         partial products, NCO values
-E4    M2 (dp)         products, tone stage 1 (samples the estimate copy)
+E2    R2, R3 (dp)     filter window (word N-1 in R3, N in R2, N+1 in R1), lane taps, sin and cos
+E3    M1 (dp)         partial products, group bit (m1_grp), NCO values
+E4    M2 (dp)         products, tone stage 1 (samples the estimate copy chosen by m1_grp)
 E5    S (dp)          sum of taps, tone stage 2
 E6    C (dp)          corrected sample y, tone T
 E7    O (dp)          residual e, chz_data and chz_valid
 E8    slots (dp)      residual with cos, sin and valid into the gather slot of its phase
-====  ==============  ===========================================================
+====  ==============  ============================================================================
 
-A word sampled at E0 leaves on chz_data after E7, seven cycles later.
+A word sampled at E0 leaves on chz_data after E7, seven cycles later. The
+taps of each lane are selected by the group bit one edge early, at E2, to keep
+the group mux out of the multiply stage. The group bit then travels with the
+word to M1 (m1_grp), so that tone stage 1 takes the estimates of the right
+phases at E4.
 
 The phase-group bit is 0 in reset and toggles on every clk_smp edge after
 reset, valid or not, because the rotation of the converter does not stop. Lane
@@ -375,10 +379,28 @@ larger::
     e_ph = sat16(((8 * mag_p - mag_S) << 16) / mag_S)        0 if mag_S = 0
     a_ph = ang_S - ang_p                                      16-bit wrap, 0 if mag_S = 0
 
-The error table is written before the fit reads it. s_h is
-round(S(w_h) / (2 pi) * 65536) with w_h = 2 pi inc_h / 65536, and the value
-the engine uses must lie within 8 LSB of it. The fit uses exact integer sums
-and the DT16 of the phase in force when the fit runs::
+ang_p and ang_S are the CORDIC angles of the vectors (AI, AQ). By section 1.2
+these are minus the tone phases, so a_ph is the phase lead of phase p over the
+sum.
+
+The reference model defines the CORDIC on the 22-bit vectors after the common
+shift. A vector with x < 0 is negated and z starts at half a turn (2^19),
+otherwise z starts at 0. Iteration i = 0..15 sets x to x + (y >>> i), y to
+y - (x >>> i) and z to z + atan[i] when y >= 0, with the opposite signs
+otherwise, where atan[i] = round(atan(2^-i) 2^20 / (2 pi)). The magnitude is
+the final x, CORDIC gain included, and the angle is ((z + 8) >>> 4) mod 65536.
+The model vectors (AI, -AQ) and takes ang_p - ang_S, which equals a_ph above
+within the angle tolerance.
+
+s_h is round(S(w_h) / (2 pi) * 65536) with w_h = 2 pi inc_h / 65536, and the
+value the engine uses must lie within 8 LSB of it. The model takes HALF terms
+of the sum below, where sin(a) is a 16-iteration rotation CORDIC of the binary
+angle a, about 32768 sin(2 pi a / 65536)::
+
+    s_h = (41722 sin(inc_h) - 20861 sin(2 inc_h) + 13907 sin(3 inc_h) + 32768) >>> 16
+
+The error table is written before the fit reads it. The fit uses exact
+integer sums and the DT16 of the phase in force when the fit runs::
 
     gbar_p = (sum over h < H of e_ph) / H
     u_ph   = a_ph + ((s_h * DT16_p) >>> 16)
@@ -414,7 +436,8 @@ a request with a stable shadow. On the first clk_smp edge that sees the
 request, the tap registers of that phase load the shadow and the filter raises
 its acknowledge. The engine drops the request on seeing the acknowledge, the
 filter then drops the acknowledge, and the engine waits for that before the
-next phase. Words whose E3 edge comes after the load edge use the new taps. A
+next phase. Words whose E3 edge comes after the load edge use the new taps,
+because a load on the E2 edge of a word passes straight into its lane taps. A
 pending request holds the clk_smp gate open (section 7).
 
 
@@ -433,12 +456,15 @@ fakeram7_256x32     2     error table, phases 0-3 and 4-7   {phase[1:0], hop[5:0
 fakeram7_64x28      2     tap banks, active and next        {phase[2:0], tap[2:0]}    one tap, Q2.16, sign-extended to 28 bits
 ==================  ====  ================================  ========================  ==============================================
 
-Each macro sits behind a wrapper. The request, write enable, address and
-write data are captured by falling-edge clk_q flops that drive the macro
-pins, the macro clocks on the rising edge, and its output is registered on
-the next rising edge. A read requested in cycle c therefore gives its data
-after edge c + 2. Half of the 4 ns period is ample for the macro setup, and
-the macro hold (about 50 ps) is met without hold buffers.
+Each macro sits behind a wrapper. The macro takes its request, write enable,
+address and write data straight from the engine registers on the rising
+clk_q edge, and its output is registered on the next rising edge. A read
+requested in cycle c is clocked into the macro at edge c + 1 and gives its
+registered data after edge c + 2. The inputs are not retimed on the falling
+edge, because the falling edge of a gated clk_q pulse comes only 0.5 ns after
+the rising one. The macro hold of 50 ps is met by clocking the macros about
+40 to 60 ps ahead of the engine registers in the clock tree, within the 80 ps
+domain budget of section 5.4, and by hold repair.
 
 The engine clears all 128 words of every accumulator at each start of
 calibration, which includes the first start after a reset, and the solver
@@ -458,26 +484,44 @@ The clock structure is built from kit cells behind wrapper modules.
 
 ::
 
-    clk_smp --+-- root mux (tst_mode: tst_clk) -- clk_root --+-- gate, always on ------- clk_aon (input, NCO phase, enables)
-    tst_clk --+                                             +-- gate (en_dp) ---------- clk_dp  (1 GHz datapath)
-                                                            +-- div2 -- bypass mux -- gate (en_h) -- clk_h (500 MHz)
-                                                            +-- div4 -- bypass mux -- gate (en_q) -- clk_q (250 MHz), hop_clk
+    clk_smp --+-- root mux (tst_mode: tst_clk) -- clk_root --+-- u_aon_gate (aon_en) -- clk_aon (input, NCO phase, aon_ph, enables)
+    tst_clk --+                                             +-- u_dp_gate (en_dp) ---- clk_dp  (1 GHz datapath)
+                                                            +-- u_h_gate (en_h) ----- clk_h   (every second root pulse)
+                                                            +-- u_q_gate (en_q) ----- clk_q   (every fourth root pulse), hop_clk
     ring_clk -- ring mux (tst_mode: tst_clk) -- clk_ring (100 MHz)
 
-The divider flops are the only flops on clk_root. Every other flop is on
-clk_aon, clk_dp, clk_h, clk_q or clk_ring. The always-on gate is the same
-cell as the other gates, so the always-on branch can be balanced with the
-gated leaves. After the divider clear both divider flops are 0, and on the
-next clk_root edge clk_h and clk_q rise together. The block forwards clk_q
-on hop_clk, and hop_idx is timed against that pin.
+The four root gates are integrated clock gates on clk_root, and there are no
+divider registers. clk_h passes every second root pulse and clk_q every
+fourth, because their enables carry the division phase aon_ph, a 2-bit
+always-on counter. aon_ph = 0 means that the next root edge is a clk_q edge,
+and every even value that it is a clk_h edge. clk_h is therefore high for
+0.5 ns and low for 1.5 ns, and clk_q high for 0.5 ns and low for 3.5 ns.
+Their rising edges coincide with clk_smp rising edges, and every clk_q edge
+is a clk_h edge. The block forwards clk_q on hop_clk, a 0.5 ns pulse every
+4 ns, and hop_idx is timed against that pin.
+
+The divided clocks are gated rather than taken from divider registers. A
+clock taken from a divider register rises after the datapath clock in
+zero-delay simulation, so registers on the divided clocks would capture
+values launched on the same edge, which the hardware does not do. With
+gating, every edge comes from one root edge through one gate, and the
+divided trees no longer start 95 to 125 ps late behind a divider and a
+bypass mux.
+
+The only register on clk_root is aon_en, the enable of the always-on gate,
+which is held at 1. A constant-1 enable would pass no edge in the timer and
+leave the always-on registers untimed. Every other flop is on clk_aon,
+clk_dp, clk_h, clk_q or clk_ring. The always-on gate is the same cell as the
+other gates, so the always-on branch can be balanced with the gated leaves.
 
 5.2 Modes
 ---------
 
-In func (tst_mode = 0) the dividers run, and clk_h and clk_q rise on clk_smp
-rising edges. In shift (tst_mode = 1) tst_clk drives every root, the bypass
-muxes skip the dividers, every gate passes, the resets are held inactive and
-every flop shifts on tst_clk. Scan chains are inserted after the floorplan.
+In func (tst_mode = 0) clk_smp drives clk_root, and the enables select the
+pulses of each domain. In shift (tst_mode = 1) tst_clk drives every root, the
+test enable of every gate (SE = tst_mode) makes it pass tst_clk, the resets
+are held inactive and every flop shifts on tst_clk. Scan chains are inserted
+after the floorplan.
 
 5.3 Crossings
 -------------
@@ -524,11 +568,12 @@ capture register from the mean of its tree                 20 ps
 total                                                      80 ps
 =========================================================  ========
 
-The divided trees start about 100 ps late, after the divider flop and the
-bypass mux, so their compact sink groups get shallower trees. Whichever branch
-is early after the build gets delay cells at its root. Clock buffers are LVT
-and are routed on M5 to M7 with a non-default rule. The macros hang on the
-clk_q register tree.
+The divided trees have the same structure as the clk_smp tree, one gate each
+on clk_root, so the mean offset between the trees comes from the tree build
+alone. Whichever branch is early after the build gets delay cells at its
+root. Clock buffers are LVT and are routed on M5 to M7 with a non-default
+rule. The macros hang on the clk_q tree about 40 to 60 ps ahead of the engine
+registers (section 4), which stays within the 80 ps of the clk_q domain.
 
 
 6. Resets
@@ -540,13 +585,20 @@ released through it after two edges. All other flops reset synchronously,
 because ASAP7 scan flops have no asynchronous reset. In shift mode tst_mode
 holds both resets inactive.
 
-When the converter synchronizer asserts, the dividers are cleared once and
-then run on through the reset, and every gate enable is forced to 1, so every
-domain sees edges while in reset. After release the sequencer counts at least
-16 clk_smp cycles and then releases the four domain resets together on an
-edge at which clk_dp, clk_h and clk_q all rise. Each domain reset is a flop in
-its domain. The count of 16 gives clk_q, the slowest domain, at least four
-edges in reset.
+When the converter synchronizer asserts, every gate is held open in reset
+(en_dp at 1, en_h and en_q on their division phase), so every domain sees
+edges while in reset. The division phase aon_ph runs free while the reset is
+asserted and is cleared on the first edge after the synchronizer releases,
+not at assertion, because at power-up only the release is a known event.
+The release sequencer then holds the domain resets for at least 20 always-on
+cycles (HOLD_CYCLES) and releases all four together on a clk_q edge, which is
+also a clk_h and clk_dp edge. Each domain reset is a flop in its domain. The
+domains leave reset on the 27th clk_smp edge after rst_n rises, and clk_q,
+the slowest domain, sees at least five edges in reset after the phase clear.
+
+The ring node sees the converter reset as rst_any, an always-on flop that is
+set while the sequencer or any domain reset is asserted. It is known from the
+first reset edges on.
 
 Each reset alone has the effect given below.
 
@@ -560,16 +612,17 @@ Each reset alone has the effect given below.
    * - rst_n alone
      - Input, NCO, filter (identity taps), estimates, engine (integrators 0,
        hop 0, counters 0) and outputs (chz_valid 0, hop_idx 0) are reset. The
-       ring node keeps its registers and forwards frames. Accesses other than
-       ID and RSTAT are answered ERR_RESET and writes are discarded.
+       ring node keeps its registers and forwards frames, and its status copy
+       reads reset values. Accesses other than ID and RSTAT, unmapped
+       addresses included, are answered ERR_RESET and writes are discarded.
      - The ring node sends every register again, so the copies equal what a
        ring read returns. With CAL_EN 1 calibration starts and clears both
        banks. With CAL_EN 0 the manual load builds taps from DG_SET and
        DT_SET.
    * - ring_rst_n alone
-     - Ring registers take their reset values and ring_out carries idle
-       words. The converter domains keep their copies, and data, estimates and
-       calibration go on.
+     - Ring registers and the status copy take their reset values, and
+       ring_out carries idle words. The converter domains keep their copies,
+       and data, estimates and calibration go on.
      - The ring node sends every register again, now at reset values. CAL_EN 0
        stops calibration, and the manual load returns the taps to identity. MU
        returns to 6 and SUB_EN to 1.
@@ -583,16 +636,18 @@ sides, and neither side replays a stale transfer.
 
 With adc_valid low and clk_smp running, the root gates stop the datapath,
 clk_h and clk_q trees once their work is done. Each gate enable is an aon
-flop, and no root gate takes a port directly. The activity count act_cnt (5
-bits, aon) reloads to 31 when the registered adc_valid is 1 and otherwise
-counts down to 0. The last valid word reaches the estimate copy in the
-subtractor about 13 cycles after E0, so 31 cycles cover the drain with
-margin. The conditions that hold each gate open are listed below.
+flop, and no root gate takes a port directly. en_h and en_q are also masked by
+the division phase, so they open only for the edges of their clock. The
+activity count act_cnt (5 bits, aon) reloads to 31 on every edge at which
+adc_valid is 1 and otherwise counts down to 0. The last valid word reaches the
+estimate copy in the subtractor about 13 cycles after E0, so 31 cycles cover
+the drain with margin. The conditions that hold each gate open are listed
+below.
 
 ==========  ===================================================================================
 Gate        Held open by
 ==========  ===================================================================================
-always on   always
+always on   always (aon_en held at 1)
 en_dp       reset, adc_valid, act_cnt != 0, configuration request, configuration hold, tap commit pending
 en_h        reset, adc_valid, act_cnt != 0, configuration request, configuration hold
 en_q        reset, adc_valid, act_cnt != 0, configuration request, configuration hold, engine busy
@@ -667,8 +722,8 @@ shows the planned arrangement.
 The 1 GHz path runs west to east through a macro-free band in the middle of
 the die. Its lanes are stacked north to south in the order of the pins, with
 lane 0 at the north end on both the west and the east edge. clk_smp, rst_n and
-adc_valid enter between lanes 1 and 2. The root gates and dividers sit at the
-centroid of their sinks and are fed by a trunk from the clk_smp pin.
+adc_valid enter between lanes 1 and 2. The root gates sit at the centroid of
+their sinks and are fed by a trunk from the clk_smp pin.
 
 The macros have all signal pins on one edge (M4), so they stand in facing
 pairs, one mirrored (MY) and one in R0, with the pins toward a channel between
