@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  Layout settings by flow stage
+# ----------------------------------------------------------------------------
+
+# ---------------------------------------------------------------- Platform ---
+if {[info exists ::env(PLATFORM_DIR)]} {
+  set platform           $::env(PLATFORM_DIR)
+} else {
+  set platform           $::env(FLOW_HOME)/platforms/asap7
+}
+set design               alkalurops_cal
+set threads              8
+set site                 asap7sc7p5t
+set row_height           0.270
+set site_width           0.054
+set vt_flavors           {L SL R}
+set corners              {slow fast}
+set corner_tag           {slow SS fast FF}
+set dont_use             {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_R}
+set tap_cell             TAPCELL_ASAP7_75t_L
+set fill_bases           {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10}
+set macro_masters        {fakeram7_128x64 fakeram7_256x32 fakeram7_64x28}
+
+# --------------------------------------------------------------- Floorplan ---
+set target_util          54.0
+set aspect_ratio         1.5
+set core_margin          0.540
+set macro_halo           1.0
+set macro_channel        16.0
+set min_channel          14.0
+set tier_gap             0.480
+set tap_distance         25.0
+set tap_reach            30.0
+set pin_layer_side       M4
+set pin_layer_south      M5
+set pin_edge_margin      3.0
+set south_min_pitch      1.0
+
+# ------------------------------------------------------------------- Power ---
+set rail_width           0.018
+set m5_width             0.120
+set m5_pitch             5.400
+set m5_offset            0.300
+set m6_width             0.288
+set m6_pitch             5.400
+set m6_offset            0.513
+set mesh_width           1.600
+set m7_width             0.288
+set m7_pitch             21.60
+set m7_offset            5.000
+set m8_pitch             10.80
+set m9_pitch             10.80
+set macro_m5_pitch       2.160
+set m6_m7_cut_pitch      {0.322 0.078}
+set m8_m9_cut_pitch      0.114
+set m8_resistance        8.4e-3
+set m9_resistance        8.9e-3
+
+# --------------------------------------------------------------- Placement ---
+set place_density        0.62
+set scan_chains          8
+set scan_leaf_fanout     24
+set scan_buffer          BUFx4_ASAP7_75t_L
+set setup_margin         0.0
+set hold_margin          10.0
+
+# -------------------------------------------------------------- Clock tree ---
+set clock_buffers        {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer    BUFx16f_ASAP7_75t_L
+set clock_port_buffer    BUFx16f_ASAP7_75t_L
+set clock_memory_buffer  BUFx8_ASAP7_75t_L
+set clock_wire_layer     M5
+set clock_max_skew       20.0
+set clock_leaf_fanout    24
+set clock_root_min_sinks 8
+set clock_balanced       {clk_smp clk_h clk_q}
+set clock_delay_buffer   BUFx2_ASAP7_75t_L
+set clock_delay_step     20.0
+set clock_ndr            clock_2s
+
+# ----------------------------------------------------------------- Routing ---
+set signal_layers        M2-M7
+set clock_layers         M5-M7
+set highest_layer        M7
+set layer_adjustment     0.25
+set drt_iterations       64
+
+# --------------------------------------------------------------------- ECO ---
+set eco_rounds           0
