@@ -8,7 +8,7 @@ package cal_pkg;
   // Sizes
   // ==========================================================================
 
-  parameter int NTAPS      = 5;
+  parameter int NTAPS      = 3;
   localparam int HALF      = (NTAPS - 1) / 2;
   localparam int LANES     = 4;
   localparam int PHASES    = 8;
