@@ -47,14 +47,92 @@ foreach net [$block getNets] {
 }
 puts "Clock tree roots: $roots"
 
-# The clock pin sits on the west edge, far from the root multiplexer, so a
-# strong buffer at the pin drives the trunk.
+# ------------------------------------------------------------ Clock root ---
+# The root multiplexer and the four gates stand together at the centroid of
+# the registers they clock, so that one strong buffer behind the multiplexer
+# drives a short root net and every gate starts its tree from the middle of
+# its sinks. The gates are upsized from the netlist's ICGx2, which drove its
+# tree root too slowly.
+set dbu [$block getDefUnits]
+set gates {}
+foreach name $clock_gates {
+  lappend gates [$block findInst $name]
+}
+set count 0
+set sum_x 0.0
+set sum_y 0.0
+foreach gate $gates {
+  foreach iterm [[[$gate getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+}
+set hub_x [expr {round($sum_x / $count)}]
+set hub_y [expr {round($sum_y / $count)}]
+set hub [list [expr {double($hub_x) / $dbu}] [expr {double($hub_y) / $dbu}]]
+puts [format "Clock hub at %.1f %.1f over %d sinks" {*}$hub $count]
+
+set root_mux [$block findInst $clock_root_mux]
+$root_mux setLocation $hub_x $hub_y
+foreach gate $gates {
+  $gate setLocation $hub_x $hub_y
+  replace_cell [$gate getName] $clock_gate_cell
+}
+insert_buffer -buffer_cell $clock_root_buffer -net [[$root_mux getFirstOutput] getNet] \
+  -buffer_name clock_root -net_name clock_root -location $hub
+
+# The clock pin sits on the west edge, so a strong buffer at the pin drives
+# a trunk of repeaters toward the hub.
 set pin [lindex [[$block findBTerm clk_smp] getBPins] 0]
 set box [$pin getBBox]
-set dbu [$block getDefUnits]
+set port_x [expr {double([$box xMax]) / $dbu + 2.0}]
+set port_y [expr {double([$box yMin]) / $dbu}]
+set root_pin ""
+foreach iterm [$root_mux getITerms] {
+  if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "clk_smp"} {
+    set root_pin [$root_mux getName]/[[$iterm getMTerm] getName]
+  }
+}
 insert_buffer -buffer_cell $clock_port_buffer -net clk_smp -buffer_name clock_port \
-  -net_name clock_port -location [list [expr {double([$box xMax]) / $dbu + 2.0}] \
-  [expr {double([$box yMin]) / $dbu}]]
+  -net_name clock_port -location [list $port_x $port_y]
+set trunk_length [expr {abs([lindex $hub 0] - $port_x) + abs([lindex $hub 1] - $port_y)}]
+set repeaters [expr {int($trunk_length / $clock_trunk_step)}]
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set share [expr {double($index) / ($repeaters + 1)}]
+  set x [expr {$port_x + $share * ([lindex $hub 0] - $port_x)}]
+  set y [expr {$port_y + $share * ([lindex $hub 1] - $port_y)}]
+  insert_buffer -buffer_cell $clock_port_buffer -load_pins [list $root_pin] \
+    -buffer_name clock_trunk -net_name clock_trunk -location [list $x $y]
+}
+puts "Clock trunk of $repeaters repeaters over [format %.1f $trunk_length] um"
+
+# The forwarded clock leaves through a buffer of its own beside the pin, so
+# that the port's wire does not load the root of the clk_q tree. A port
+# buffer from placement is moved there, otherwise one is added.
+set pin [lindex [[$block findBTerm hop_clk] getBPins] 0]
+set box [$pin getBBox]
+set port [$block findBTerm hop_clk]
+set hop_net [$port getNet]
+set port_driver [[$hop_net getFirstOutput] getInst]
+if {[regexp {^BUF} [[$port_driver getMaster] getName]]} {
+  set hop_net [[$port_driver findITerm A] getNet]
+  $port_driver setLocation [$box xMin] [expr {[$box yMax] + 2 * $dbu}]
+} else {
+  set forward_net [odb::dbNet_create $block clock_forward]
+  $forward_net setSigType CLOCK
+  set forward [odb::dbInst_create $block [[ord::get_db] findMaster $clock_forward_buffer] clock_forward]
+  $forward setLocation [$box xMin] [expr {[$box yMax] + 2 * $dbu}]
+  $forward setPlacementStatus PLACED
+  $port disconnect
+  $port connect $forward_net
+  [$forward findITerm A] connect $hop_net
+  [$forward findITerm Y] connect $forward_net
+}
+detailed_placement
 
 create_ndr -name $clock_ndr -spacing {M5:M7 *2}
 clock_tree_synthesis -clk_nets $roots -buf_list $clock_buffers -root_buf $clock_root_buffer \
@@ -78,9 +156,10 @@ foreach net [$block getNets] {
 }
 
 # ---------------------------------------------------- Memory clocks, back ---
-# Each memory hangs on the clk_q tree one level above the leaf that clocks
-# its nearest wrapper register, through a buffer of its own beside the clock
-# pin, so that it sees the leaf latency with a sharp edge.
+# Each memory hangs on the clk_q tree two levels above the leaf that clocks
+# its nearest wrapper register, through two buffers of its own beside the
+# clock pin. It is then clocked about 40 to 60 ps ahead of the engine's
+# registers, which its 50 ps input hold needs.
 foreach inst $memory_clocks {
   set wrapper [string range [$inst getName] 0 [string last . [$inst getName]]]
   lassign [[$inst findITerm clk] getAvgXY] ok mx my
@@ -104,12 +183,22 @@ foreach inst $memory_clocks {
   if {$best eq ""} {
     error "no wrapper register near [$inst getName]"
   }
-  set leaf_driver [[[$best getNet] getFirstOutput] getInst]
-  set parent [[$leaf_driver findITerm A] getNet]
+  set parent [$best getNet]
+  for {set level 0} {$level < $clock_memory_levels} {incr level} {
+    set driver [[$parent getFirstOutput] getInst]
+    if {![regexp {^BUF} [[$driver getMaster] getName]]} {
+      break
+    }
+    set parent [[$driver findITerm A] getNet]
+  }
   [$inst findITerm clk] connect $parent
-  insert_buffer -buffer_cell $clock_memory_buffer -load_pins [list "[$inst getName]/clk"] \
-    -buffer_name clock_memory -net_name clock_memory \
-    -location [list [expr {double($mx) / $dbu}] [expr {double($my) / $dbu}]]
+  set location [list [expr {double($mx) / $dbu}] [expr {double($my) / $dbu}]]
+  set load "[$inst getName]/clk"
+  foreach master [lreverse $clock_memory_buffers] {
+    set buffer [insert_buffer -buffer_cell $master -load_pins [list $load] \
+      -buffer_name clock_memory -net_name clock_memory -location $location]
+    set load "[get_full_name $buffer]/A"
+  }
   puts "Memory [$inst getName] clocked from [$parent getName]"
 }
 

@@ -7,60 +7,102 @@ source [file join [file dirname [info script]] setup.tcl]
 load_stage route
 load_timing 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# With no round asked for, the routed database passes through unchanged
-if {$eco_rounds == 0} {
-  save_stage eco
-  exit
-}
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
 set block [ord::get_db_block]
 lassign [split $signal_layers -] bottom top
 
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-  report_stage eco_before_$round
-
-  # Cells that stand keep their places, so that only new and resized ones move
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend locked $inst
+# ------------------------------------------------------------- Parasitics ---
+# Sign-off's parasitics stand in for the router's own extraction when a
+# file is given for each corner (PNR_ECO_SPEF_SLOW, PNR_ECO_SPEF_FAST).
+proc load_parasitics {} {
+  global corners platform
+  set given 1
+  foreach corner $corners {
+    set name PNR_ECO_SPEF_[string toupper $corner]
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      set given 0
     }
   }
-  set before {}
-  foreach inst [$block getInsts] {
-    lappend before [$inst getName] [[$inst getMaster] getName]
-  }
-
-  global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_margin
-  repair_timing -hold -hold_margin $hold_margin
-  foreach inst $locked {
-    $inst setPlacementStatus LOCKED
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # Wires of every net whose cells changed are taken up and routed again
-  set old [dict create {*}$before]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $old $name] || [dict get $old $name] ne [[$inst getMaster] getName]} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
+  if {$given} {
+    foreach corner $corners {
+      read_spef -corner $corner $::env(PNR_ECO_SPEF_[string toupper $corner])
     }
+  } else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
   }
-  global_route -end_incremental
-  detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-    -droute_end_iter $drt_iterations -or_seed 1
 }
+
+load_parasitics
+report_stage eco_before
+
+# ------------------------------------------------------------------ Round ---
+# A clean database passes through unchanged, so that a round never costs
+# routing quality where there is nothing to mend.
+set setup_slack [sta::worst_slack -max]
+set hold_slack  [sta::worst_slack -min]
+puts [format "ECO entry: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
+if {$setup_slack >= $setup_margin && $hold_slack >= 0.0} {
+  puts "ECO: timing met, database passed through"
+  save_stage eco
+  exit
+}
+
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells may move while the rest keep their sites
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend locked $inst
+  }
+}
+foreach inst $locked {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "ECO: [llength $changed] new or resized cells"
+
+# Wires of every net on a changed cell are taken up and routed again
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $build/reports/eco_drc.rpt \
+  -bottom_routing_layer $bottom -top_routing_layer $top \
+  -droute_end_iter $drt_iterations -or_seed 1
+check_antennas -report_file $build/reports/eco_antenna.rpt
+
+# ------------------------------------------------------------------- Fill ---
+set fill_cells {}
+foreach flavor $vt_flavors {
+  foreach base $fill_bases {
+    lappend fill_cells ${base}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement
 
 save_stage eco
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing

@@ -29,6 +29,9 @@ if {$ci} {
 }
 
 # --------------------------------------------------------------- Repair ---
+# Every switching port gets a buffer of its own; clock ports are left out
+# and take theirs with the tree.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

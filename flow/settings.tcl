@@ -68,14 +68,21 @@ set hold_margin          10.0
 set clock_buffers        {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer    BUFx16f_ASAP7_75t_L
 set clock_port_buffer    BUFx16f_ASAP7_75t_L
-set clock_memory_buffer  BUFx8_ASAP7_75t_L
+set clock_memory_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_memory_levels  2
+set clock_forward_buffer BUFx4f_ASAP7_75t_L
+set clock_root_mux       u_clocks.u_root_mux.u_mux
+set clock_gates          {u_clocks.u_aon_gate.u_icg u_clocks.u_dp_gate.u_icg
+                          u_clocks.u_h_gate.u_icg u_clocks.u_q_gate.u_icg}
+set clock_gate_cell      ICGx5_ASAP7_75t_L
+set clock_trunk_step     60.0
 set clock_wire_layer     M5
 set clock_max_skew       20.0
 set clock_leaf_fanout    24
 set clock_root_min_sinks 8
 set clock_balanced       {clk_smp clk_h clk_q}
 set clock_delay_buffer   BUFx2_ASAP7_75t_L
-set clock_delay_step     20.0
+set clock_delay_step     28.0
 set clock_ndr            clock_2s
 
 # ----------------------------------------------------------------- Routing ---
@@ -84,6 +91,3 @@ set clock_layers         M5-M7
 set highest_layer        M7
 set layer_adjustment     0.25
 set drt_iterations       64
-
-# --------------------------------------------------------------------- ECO ---
-set eco_rounds           0
