@@ -12,8 +12,10 @@ source [file join [file dirname [info script]] alkalurops_cal.func.sdc]
 # hops get their hold repair on the same trees that shift uses.
 unset_case_analysis [get_ports scan_en]
 
-# scan_en settles while the clocks are stopped or at the 10 ns shift
-# period, so half that period bounds its tree.
+# The input delay makes the enable's paths clocked, so its endpoints count as
+# constrained. scan_en settles while the clocks are stopped or at the 10 ns
+# shift period, so half that period bounds its tree.
+set_input_delay 0 -clock clk_smp [get_ports scan_en]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en]
 # scan_en changes only while no edge depends on it, so no hold check applies.
 set_false_path -hold -from [get_ports scan_en]

@@ -11,10 +11,28 @@ if {$unmatched} {
   lappend faults "$unmatched constraint names match nothing"
 }
 
+# A port that carries a generated clock (the forwarded hop_clk) is the
+# reference of its outputs' budgets, not a data endpoint, so it is not counted.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[get_property $source is_port]} {
+      lappend clock_ports [get_property $source full_name]
+    }
+  }
+}
 utl::teeStringBegin
-check_setup -unconstrained_endpoints
+check_setup -unconstrained_endpoints -verbose
 set text [utl::teeStringEnd]
-if {[regexp {(\d+) unconstrained endpoint} $text -> count]} {
+set count 0
+foreach line [split $text "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning*" $name] || $name in $clock_ports} {
+    continue
+  }
+  incr count
+}
+if {$count} {
   lappend faults "$count unconstrained endpoints"
 }
 
