@@ -33,6 +33,11 @@ PNR_RUN   = laypnr -no_init -no_splash -threads $(TOOL_THREADS) -exit
 # Simulation: $(SIM_RUN) -f FILES.f --top TOP [options]
 SIM_RUN   = poppy sim --threads $(TOOL_THREADS)
 
+# Netlists run without timing checks, and activity is recorded for a window
+SIM_NETLIST_FLAGS = -nospecify
+SIM_ACTIVITY      = --activity {file} --activity-scope {scope} --activity-from {from_ps}
+export SIM_RUN SIM_NETLIST_FLAGS SIM_ACTIVITY
+
 # Equivalence: $(EQUIV_RUN) JOB.yaml, from the folder that holds the inputs
 EQUIV_RUN = eqcheck --config
 
