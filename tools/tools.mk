@@ -65,7 +65,18 @@ SYNTH_NETLIST = $(SYN_DIR)/$(DESIGN_TOP).v
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
+# Synthesis runs again when the content of its inputs changes, not their dates
+SYNTH_INPUTS = $(RTL_FILES) $(SYNTH_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
+
+.PHONY: FORCE
+FORCE:
+
+$(SYN_DIR)/synth.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(SYNTH_INPUTS)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYN_DIR)/synth.sum
 	@mkdir -p $(SYN_DIR)
 	rm -rf $(SYN_DIR)/stages
 	$(SYNTH_RUN) > $(SYN_DIR)/synth.log 2>&1 || (tail -20 $(SYN_DIR)/synth.log; exit 1)
