@@ -204,9 +204,14 @@ foreach inst $memory_clocks {
 
 # ----------------------------------------------------------- Tree balance ---
 # The trees differ in depth with their sink counts and spread, and the
-# crossings among clk_smp, clk_h and clk_q need their means together. Each
-# early root gets buffers right behind its gate until its mean register
-# latency at the slow corner comes within half a buffer of the latest root's.
+# crossings among clk_smp, clk_h and clk_q need their means together. The
+# ring tree joins them because in shift both take tst_clk, and the bundle
+# paths and scan hops between ring and engine flops then miss hold by the
+# gap. Latency is counted from each tree's own multiplexer, where tst_clk
+# arrives alike in shift, since ring_clk and clk_smp reach the two
+# multiplexers over unequal input paths. Each early root gets buffers right
+# behind its gate until its mean register latency at the slow corner comes
+# within half a buffer of the latest root's.
 proc leaf_pins {root} {
   set pins {}
   set queue [list [[ord::get_db_block] findNet $root]]
@@ -237,9 +242,13 @@ proc leaf_pins {root} {
 }
 
 proc mean_latency {pins} {
+  global clock_root_mux clock_ring_mux
+  set clock [get_property [lindex [get_property [lindex $pins 0] clocks] 0] full_name]
+  set mux [expr {$clock eq "ring_clk" ? $clock_ring_mux : $clock_root_mux}]
+  set start [get_property [get_pins $mux/Y] arrival_max_rise]
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set total [expr {$total + [get_property $pin arrival_max_rise] - $start}]
   }
   return [expr {$total / max(1, [llength $pins])}]
 }
@@ -293,8 +302,26 @@ detailed_placement
 check_placement
 
 estimate_parasitics -placement
-save_stage cts
 report_stage cts
 report_clock_latency
 report_clock_skew
 report_cts -out_file $build/reports/cts_tree.rpt
+
+# ----------------------------------------------------- Shift hold repair ---
+# The flow constraints treat ring_clk and clk_smp as unrelated, so paths
+# between the ring and converter flops get no hold check. In shift both
+# trees carry tst_clk and every such path is timed, the bundle paths on D
+# included, so hold is repaired once more under the shift constraints. The
+# shift mode replaces the flow constraints in this session, and the route
+# stage reads them again and reports setup.
+read_sdc -mode shift $::env(PNR_SDC_SHIFT)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts [format "Shift hold before repair: %.1f ps" [sta::worst_slack -min]]
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+puts [format "Shift hold after repair: %.1f ps" [sta::worst_slack -min]]
+
+save_stage cts

@@ -13,8 +13,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # -------------------------------------------------------------- Core grid ---
-# M6 and M8 both run east to west, so sparse M7 straps join them. The M8
-# straps sit in the gaps between M6 pairs.
+# M6 and M8 both run east to west, so M7 straps join them. Each gap between
+# M6 pairs holds one M8 strap of each net, which keeps the M7 runs short.
+# The M6 offset lays two pairs across each 6 um tap bank on the south edge.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -25,8 +26,7 @@ add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 \
 add_pdn_stripe -grid core -layer M7 -width $m7_width \
   -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width \
-  -spacing [expr {$m8_pitch / 2 - $mesh_width}] -pitch $m8_pitch \
-  -offset [expr {$m6_offset + $m6_pitch / 2 - $mesh_width / 2}]
+  -spacing [expr {$m8_pitch / 2 - $mesh_width}] -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width \
   -spacing [expr {$m9_pitch / 2 - $mesh_width}] -pitch $m9_pitch \
   -offset [expr {$m9_pitch / 4}]

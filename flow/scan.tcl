@@ -79,10 +79,40 @@ proc order_by {key insts {decreasing 0}} {
   return $sorted
 }
 
+# The ring flops take tst_clk through their own mux and tree, which in
+# shift runs well ahead of the converter trees. They are told apart by the
+# driver of their clock net, as no tree is built yet.
+proc ring_flop {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  return [string match *u_ring_mux* [[$driver getInst] getName]]
+}
+
+proc walk_columns {insts} {
+  set order {}
+  set count [llength $insts]
+  set columns [list [lrange $insts 0 [expr {$count / 3 - 1}]] \
+    [lrange $insts [expr {$count / 3}] [expr {2 * $count / 3 - 1}]] \
+    [lrange $insts [expr {2 * $count / 3}] end]]
+  foreach column $columns direction {1 0 1} {
+    lappend order {*}[order_by inst_y $column $direction]
+  }
+  return $order
+}
+
 # Flops are cut into equal slices from west to east, one chain a slice.
 # Falling-edge flops lead each chain, so that a rising-edge flop never feeds
-# a falling-edge one within the same shift cycle. The rest of the slice is
-# walked in three columns (south, north, south) to end near its output pin.
+# a falling-edge one within the same shift cycle. The converter flops of the
+# slice come next and its ring flops last, so that a chain crosses between
+# the trees once, from the late converter clock to the early ring clock,
+# where shift hold is safe. Each group is walked in three columns (south,
+# north, south).
 proc stitch_scan_chains {chains} {
   set block [ord::get_db_block]
   set flops {}
@@ -94,6 +124,7 @@ proc stitch_scan_chains {chains} {
   set flops [order_by inst_x $flops]
   set total [llength $flops]
   set lengths {}
+  set ring_counts {}
 
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $total / $chains}]
@@ -101,22 +132,20 @@ proc stitch_scan_chains {chains} {
     set slice [lrange $flops $first $last]
 
     set falling {}
-    set rising {}
+    set converter {}
+    set ring {}
     foreach inst $slice {
       if {[string match SDFL* [[$inst getMaster] getName]]} {
         lappend falling $inst
+      } elseif {[ring_flop $inst]} {
+        lappend ring $inst
       } else {
-        lappend rising $inst
+        lappend converter $inst
       }
     }
     set order [order_by inst_y $falling]
-    set count [llength $rising]
-    set columns [list [lrange $rising 0 [expr {$count / 3 - 1}]] \
-      [lrange $rising [expr {$count / 3}] [expr {2 * $count / 3 - 1}]] \
-      [lrange $rising [expr {2 * $count / 3}] end]]
-    foreach column $columns direction {1 0 1} {
-      lappend order {*}[order_by inst_y $column $direction]
-    }
+    lappend order {*}[walk_columns $converter] {*}[walk_columns $ring]
+    lappend ring_counts [llength $ring]
 
     # A chain must not end on the first stage of a synchronizer
     set tail [expr {[llength $order] - 1}]
@@ -146,6 +175,7 @@ proc stitch_scan_chains {chains} {
     lappend lengths [llength $order]
   }
   puts "Scan chains: $lengths"
+  puts "Ring flops on each chain: $ring_counts"
   return $lengths
 }
 

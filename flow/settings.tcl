@@ -43,15 +43,16 @@ set m5_pitch             5.400
 set m5_offset            0.300
 set m6_width             0.288
 set m6_pitch             5.400
-set m6_offset            0.513
-set mesh_width           1.600
-set m7_width             0.288
-set m7_pitch             21.60
+set m6_offset            0.113
+set m7_width             0.544
+set m7_pitch             10.80
 set m7_offset            5.000
-set m8_pitch             10.80
+set mesh_width           1.600
+set m8_pitch             5.400
+set m8_offset            0.999
 set m9_pitch             10.80
-set macro_m5_pitch       2.160
-set m6_m7_cut_pitch      {0.322 0.078}
+set macro_m5_pitch       1.080
+set m6_m7_cut_pitch      0.078
 set m8_m9_cut_pitch      0.114
 set m8_resistance        8.4e-3
 set m9_resistance        8.9e-3
@@ -72,6 +73,7 @@ set clock_memory_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set clock_memory_levels  2
 set clock_forward_buffer BUFx4f_ASAP7_75t_L
 set clock_root_mux       u_clocks.u_root_mux.u_mux
+set clock_ring_mux       u_clocks.u_ring_mux.u_mux
 set clock_gates          {u_clocks.u_aon_gate.u_icg u_clocks.u_dp_gate.u_icg
                           u_clocks.u_h_gate.u_icg u_clocks.u_q_gate.u_icg}
 set clock_gate_cell      ICGx5_ASAP7_75t_L
@@ -80,7 +82,7 @@ set clock_wire_layer     M5
 set clock_max_skew       20.0
 set clock_leaf_fanout    24
 set clock_root_min_sinks 8
-set clock_balanced       {clk_smp clk_h clk_q}
+set clock_balanced       {clk_smp clk_h clk_q ring_clk}
 set clock_delay_buffer   BUFx2_ASAP7_75t_L
 set clock_delay_step     28.0
 set clock_ndr            clock_2s
