@@ -122,3 +122,6 @@ runs/layout.png: $(PICTURE_DEF) flow/picture.tcl
 	@mkdir -p runs
 	PNR_PICTURE_DEF=$(PICTURE_DEF) PNR_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(PNR)/logs/picture.log
+
+# Continuous integration, sign-off and own checks
+include checks.mk
