@@ -40,6 +40,7 @@ module cal_tap_build
   logic [3:0]                count;
   logic signed [15:0]        dg16;
   logic signed [15:0]        dt16;
+  logic [2:0]                next_phase;
   logic signed [TAP_W-1:0]   tap_centre;
   logic signed [TAP_W-1:0]   tap_one;
   logic signed [TAP_W-1:0]   tap_two;
@@ -53,8 +54,17 @@ module cal_tap_build
   // First-order construction for one tap
   // ==========================================================================
 
-  assign dg16 = dg[phase][23:8];
-  assign dt16 = dt[phase][23:8];
+  // A phase's corrections are held while its taps are built, because a
+  // manual load can change every integrator between two taps of a phase.
+  // The load's own request then builds the whole set again.
+  assign next_phase = (state == T_IDLE) ? 3'd0 : phase + 3'd1;
+
+  always_ff @(posedge clk) begin
+    if ((state == T_IDLE) || ((state == T_BUILD) && (index == 3'(NTAPS - 1)))) begin
+      dg16 <= dg[next_phase][23:8];
+      dt16 <= dt[next_phase][23:8];
+    end
+  end
 
   assign tap_centre = TAP_ONE - TAP_W'(dg16);
   assign tap_one    = TAP_W'(dt16);
