@@ -37,6 +37,13 @@ proc swap_scan_flops {} {
       continue
     }
     set name [$inst getName]
+
+    # The clock unit's one register sits ahead of the root gates, about
+    # 200 ps before every other register, and holds a constant 1, so it
+    # stays out of the chains.
+    if {[string match u_clocks.* $name]} {
+      continue
+    }
     set pins {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

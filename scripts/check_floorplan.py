@@ -403,7 +403,9 @@ class Checker:
             return None
 
         flops = {name for name, cell in master.items() if cell.startswith("SDF")}
-        plain = [name for name, cell in master.items() if re.match(r"^DFF[HL]QN", cell)]
+        # The clock unit's register ahead of the root gates stays out of the chains
+        plain = [name for name, cell in master.items()
+                 if re.match(r"^DFF[HL]QN", cell) and not name.startswith("u_clocks.")]
         if plain:
             self.fault(f"{len(plain)} flops were not swapped to scan flops, such as {plain[0]}")
         visited = set()
