@@ -82,11 +82,21 @@ $(PNR)/final.def: $(PNR)/final.sum
 	$(KLAYOUT_PY) flow/merge_gds.py --def $(PNR)/final.def --out $(PNR)/final.gds \
 	  --platform $(PLATFORM_DIR) 2>&1 | tee -a $(PNR)/logs/finish.log
 
-# Each corner's timing model is written in a session of its own
+# Each corner's views are written in a session of its own. The timing models
+# come from the functional constraints without the input driving cell, which
+# the model would otherwise count into every arc.
+$(PNR)/views.done: export PNR_SDC_MODEL = $(PNR)/func_model.sdc
 $(PNR)/views.done: $(PNR)/views.sum
 	@mkdir -p $(PNR)/logs
-	PNR_CORNER=slow $(PNR_RUN) flow/views.tcl 2>&1 | tee $(PNR)/logs/views_slow.log
-	PNR_CORNER=fast $(PNR_RUN) flow/views.tcl 2>&1 | tee $(PNR)/logs/views_fast.log
+	rm -rf $(PNR)/views
+	mkdir -p $(PNR)/views
+	sed '/^[[:space:]]*set_driving_cell/d' $(SDC_FUNC) > $(PNR_SDC_MODEL)
+	! grep -n set_driving_cell $(PNR_SDC_MODEL)
+	PNR_CORNER=slow    $(PNR_RUN) flow/views.tcl 2>&1 | tee $(PNR)/logs/views_slow.log
+	PNR_CORNER=typical $(PNR_RUN) flow/views.tcl 2>&1 | tee $(PNR)/logs/views_typical.log
+	PNR_CORNER=fast    $(PNR_RUN) flow/views.tcl 2>&1 | tee $(PNR)/logs/views_fast.log
+	cp $(PNR)/final.gds $(PNR)/views/$(DESIGN).gds
+	cp $(PNR)/final.v $(PNR)/views/$(DESIGN).v
 	touch $@
 
 # Through global placement only, with its own database names. The stamp

@@ -42,7 +42,7 @@ equiv-ci: $(PNR)/ci/passed
 # Own checks
 # ============================================================================
 
-.PHONY: four-state scan-shift clock-report power-ratio slvt-share own-checks
+.PHONY: four-state scan-shift clock-report power-ratio slvt-share check-views own-checks
 
 four-state:
 	scripts/four_state.sh
@@ -63,7 +63,12 @@ power-ratio: $(PNR)/final.def
 slvt-share: $(PNR)/final.def
 	$(PYTHON) scripts/slvt_share.py --def $(PNR)/final.def
 
-own-checks: four-state scan-shift clock-report power-ratio slvt-share
+check-views: $(PNR)/views.done
+	$(PYTHON) scripts/check_views.py --views $(PNR)/views --def $(PNR)/final.def \
+	  --netlist $(PNR)/final.v --gds $(PNR)/final.gds --sdc-func $(SDC_FUNC) \
+	  --sdc-shift $(SDC_SHIFT) --model-sdc $(PNR)/func_model.sdc
+
+own-checks: four-state scan-shift clock-report power-ratio slvt-share check-views
 
 # ============================================================================
 # CI and sign-off
