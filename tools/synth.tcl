@@ -52,7 +52,9 @@ set_design_rules -same_polarity
 # Design and constraints
 # ============================================================================
 
-read_rtl -top $top {*}$sources
+# Bits of unpacked arrays are named as the sign-off reader names them
+# (first index, then bit), so the RTL check pairs every register by name.
+read_rtl -top $top -arrays bits {*}$sources
 read_sdc -read_dir $sdc_dir $sdc
 
 # The always-on gate is enabled by a register that is always 1, and would
