@@ -36,7 +36,12 @@ SIM_RUN   = poppy sim --threads $(TOOL_THREADS)
 # Netlists run without timing checks, and activity is recorded for a window
 SIM_NETLIST_FLAGS = -nospecify
 SIM_ACTIVITY      = --activity {file} --activity-scope {scope} --activity-from {from_ps}
-export SIM_RUN SIM_NETLIST_FLAGS SIM_ACTIVITY
+
+# A netlist can start from random two-state values instead of X. The
+# division phase stays X until its reset synchronizer releases, so an X start
+# fails the testbench where the silicon would not.
+SIM_RANDOM_START  = --two-state=random:{seed} --two-state-module {module}
+export SIM_RUN SIM_NETLIST_FLAGS SIM_ACTIVITY SIM_RANDOM_START
 
 # Equivalence: $(EQUIV_RUN) JOB.yaml, from the folder that holds the inputs
 EQUIV_RUN = eqcheck --config
