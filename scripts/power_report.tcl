@@ -9,7 +9,7 @@ proc setting {name default} {
   return $default
 }
 
-set platform [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set platform [setting PLATFORM_DIR [file join [setting FLOW_HOME ""] platforms asap7]]
 set def_file [setting POWER_DEF build/pnr/final.def]
 set spef     [setting POWER_SPEF ""]
 set sdc      [setting POWER_SDC constraints/alkalurops_cal.func.sdc]
@@ -50,7 +50,12 @@ if {[catch {
     estimate_parasitics -placement
     puts "note: parasitics estimated from placement, not extracted"
   } elseif {[file exists $spef]} {
+    sta::redirect_string_begin
     read_spef $spef
+    set spef_log [sta::redirect_string_end]
+    if {[regexp -line {^.*(not found|not a pin).*$} $spef_log line]} {
+      error "parasitics of another layout: $line"
+    }
   } else {
     error "no parasitics '$spef'"
   }

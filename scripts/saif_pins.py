@@ -20,8 +20,32 @@ def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
 
 
-def escape(name):
-    return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
+# The timer reads names as they stand and takes no escapes, so names go out
+# plain. None of the netlist's names holds a space or a parenthesis.
+def plain(name):
+    if re.search(r"[\s()\\]", name):
+        sys.exit(f"saif_pins: name {name!r} cannot be written plain")
+    return name
+
+
+# The netlist reader skips concatenations, which connect the memories' buses.
+# The first net of one goes to the highest bit.
+def bus_pins(path, cells):
+    with open(path) as handle:
+        text = handle.read()
+    buses = {}
+    for statement in text.split(";"):
+        if "({" not in statement:
+            continue
+        words = statement.split()
+        cell = unescape(words[1]) if len(words) > 1 else ""
+        if cell not in cells:
+            continue
+        for match in re.finditer(r"\.(\w+)\s*\(\s*\{([^}]*)\}\s*\)", statement):
+            nets = [Netlist._net(net) for net in match.group(2).split(",")]
+            for bit, net in enumerate(reversed(nets)):
+                buses.setdefault(cell, {})[f"{match.group(1)}[{bit}]"] = net
+    return buses
 
 
 def main():
@@ -35,6 +59,7 @@ def main():
 
     try:
         netlist = Netlist(args.netlist, args.top)
+        buses = bus_pins(args.netlist, netlist.cells)
         with open(args.saif_in) as handle:
             lines = handle.read().splitlines()
     except (OSError, NetlistError) as error:
@@ -67,20 +92,21 @@ def main():
     with open(args.saif_out, "w") as handle:
         handle.write("\n".join(header) + "\n")
         for name in target:
-            handle.write(f"(INSTANCE {escape(name)}\n")
+            handle.write(f"(INSTANCE {plain(name)}\n")
         handle.write("(NET\n")
         for port in netlist.ports:
             for key in [port] + [f"{port}[{bit}]" for bit in range(netlist.ports[port][1])]:
                 if key in records:
-                    handle.write(f"({escape(key)} {records[key]})\n")
+                    handle.write(f"({plain(key)} {records[key]})\n")
         handle.write(")\n")
         covered = 0
         for cell, (master, pins) in netlist.cells.items():
+            pins = {**pins, **buses.get(cell, {})}
             entries = [(pin, records[net]) for pin, net in pins.items() if net in records]
             if not entries:
                 continue
             covered += len(entries)
-            handle.write(f"(INSTANCE {escape(cell)}\n(NET\n")
+            handle.write(f"(INSTANCE {plain(cell)}\n(NET\n")
             for pin, record in entries:
                 handle.write(f"({pin} {record})\n")
             handle.write(")\n)\n")
