@@ -41,8 +41,11 @@ report_stage eco_before
 # routing quality where there is nothing to mend.
 set setup_slack [sta::worst_slack -max]
 set hold_slack  [sta::worst_slack -min]
-puts [format "ECO entry: setup %.1f ps, hold %.1f ps" $setup_slack $hold_slack]
-if {$setup_slack >= $setup_margin && $hold_slack >= 0.0} {
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses  [sta::max_capacitance_violation_count]
+puts [format "ECO entry: setup %.1f ps, hold %.1f ps, slew %d, capacitance %d" \
+  $setup_slack $hold_slack $slew_misses $cap_misses]
+if {$setup_slack >= $setup_margin && $hold_slack >= 0.0 && $slew_misses == 0 && $cap_misses == 0} {
   puts "ECO: timing met, database passed through"
   save_stage eco
   exit
@@ -55,6 +58,7 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

@@ -23,7 +23,10 @@ buffer_scan_enable $scan_leaf_fanout $scan_buffer
 # ----------------------------------------------------- Placement, second ---
 global_placement -timing_driven -routability_driven -density $place_density
 
+# CI stops here. Its placement is legalized first, because the tap rule of
+# the floorplan check and of the early sign-off run is judged on rows.
 if {$ci} {
+  detailed_placement
   source [file join [file dirname [info script]] ci_checks.tcl]
   exit
 }

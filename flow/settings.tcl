@@ -93,3 +93,9 @@ set clock_layers         M5-M7
 set highest_layer        M7
 set layer_adjustment     0.25
 set drt_iterations       64
+
+# --------------------------------------------------------------------- ECO ---
+# Percent kept below the slew and capacitance limits in a repair round, so
+# that sign-off's own extraction does not tip a net over (run 06 left one
+# net 2% over the 320 ps slew limit at SS).
+set eco_slew_margin      5
