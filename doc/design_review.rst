@@ -180,7 +180,9 @@ The findings, their fixes and the runs that cover them are listed below.
      - high
      - Addressing by position. A node claims a request whose count is 0 and
        otherwise decreases the count and passes it on. No pin is added.
-     - ring (two instances in series)
+     - ring (frames for other nodes pass with the count lowered by one, a
+       count of 0 is claimed; the testbench has one instance, so two in
+       series are not simulated)
    * - R4
      - After HOP_COUNT drops from 64 to 8 mid-sweep, the solver clears only
        eight words. Old sums in the other words later add to new ones and can

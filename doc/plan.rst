@@ -668,41 +668,34 @@ gap. Idle standard-cell power must be at most 15% of the sustained run's at
 SS, and is also reported at TT.
 
 
-8. Sizing
-=========
+8. Sizing and RTL freeze
+========================
 
-NTAPS is 5. After the first synthesis and placement NTAPS is set to the odd
-value from 3 to 7 whose placed count is nearest 50,000 standard cells,
-counted in the placed and repaired database without tap, fill, decap and
-clock-tree cells. Each pair of taps adds 8 multipliers and 8 x 2 x 18 tap
-flops, about 9,000 cells.
+NTAPS was set after the first synthesis and placement to the odd value from
+3 to 7 whose placed count is nearest 50,000 standard cells, counted in the
+placed and repaired database without tap, fill, decap and clock-tree cells.
+The trial is listed below.
 
-The planning estimates by unit, at NTAPS = 5, are listed below. They are
-estimates for the floorplan only.
+======  =================  ==================  ================
+NTAPS   Synthesized cells  Synthesis area um2  Placed cells
+======  =================  ==================  ================
+5       61,655             12,254              68,962
+3       54,967             11,268              60,115
+======  =================  ==================  ================
 
-==============================  ================
-Unit                            Cells, estimate
-==============================  ================
-input                           300
-filter                          22,000
-NCO                             3,000
-subtractor                      6,000
-gather                          400
-demodulators (8)                10,500
-engine                          8,000
-ring node                       2,500
-clocks and resets               100
-synthesized total               about 53,000
-growth in placement             5,000 to 9,000
-==============================  ================
+Each pair of taps costs about 6,700 synthesized cells, so NTAPS = 7 would
+place near 76,000. NTAPS is 3. The engine came out at about 16,400 cells
+against the planned 8,000, because the configuration copy, the status
+snapshot, the window sums and the integrators that the interface needs are
+wide registers.
 
-The die is derived from these estimates. About 10,000 flops at 0.36 um2 as
-scan flops and 43,000 other cells at about 0.093 um2 give about 7,600 um2 of
-cells. The macros take 3,770 um2 (8 x 16.72 x 21.6, 2 x 8.36 x 42.0 and
-2 x 14.63 x 6.0 um). At the starting utilization of 54% the core needs about
-21,050 um2, and a 1.5:1 outline gives about 178 x 119 um. These are planning
-estimates. At RTL freeze the measured synthesis area replaces them, and the
-outline is fixed from it by the same rule.
+The RTL is frozen. Later RTL changes name their reason (a report, a review
+finding or a failing test). At freeze the synthesized netlist holds 55,200
+cells in 11,285 um2, of which the 12 macros take 3,767 um2. The floorplan
+counts every flop at the size of its scan twin and sizes the core for 54%
+starting utilization at 1.5:1. This gives a core of 183.98 x 122.58 um and a
+die of 185.06 x 123.66 um. The outline follows from the synthesis area by
+this rule in every run, so a change of the RTL moves it.
 
 
 9. Floorplan
@@ -734,22 +727,23 @@ below.
 =============================  ==================================  ================
 Group                          Arrangement                         Size
 =============================  ==================================  ================
-accumulators                   two tiers of four along the north   94.9 x 43.2 um
-                               edge, two facing pairs per tier
-error table                    one facing pair, north edge         30.7 x 42.0 um
-tap banks                      one facing pair, south edge         43.3 x 6.0 um
-north band                     both groups and a 14 um channel     139.6 x about 45 um
+accumulators                   two tiers of four, flush with the   94.9 x 43.7 um
+                               north-east corner, two facing
+                               pairs per tier
+error table                    one facing pair, flush with the     30.7 x 42.0 um
+                               north-west corner
+tap banks                      one facing pair, south-west corner  43.3 x 6.0 um
 =============================  ==================================  ================
 
-A tier is 4 x 16.72 um of macro and two 14 um channels wide. The tiers abut,
-because no pins face between them. The north band leaves about 38 um of the
-planned width for standard cells beside it. The demodulators sit between the
-subtractor and the accumulators, and the tap banks sit on the south edge near
-the tap registers of the filter.
+The channels between facing macros are 16 um wide. The two accumulator tiers
+stand 0.48 um apart, because abutting them left spacing faults at the clock
+pins of the lower tier, and no row fits between them. The macro-free band
+between the north macros and the south edge carries the 1 GHz path, and
+the demodulators are placed between it and the accumulators.
 
 Pins are placed by script on their edges, in lane order. There are 51 on the
-west edge, 49 on the east edge and 60 on the south edge. On the planned
-outline that is an average pitch of 2.3 um on the west edge and 3.0 um on the
+west edge, 49 on the east edge and 60 on the south edge. On the frozen
+outline that is an average pitch of 2.4 um on the west edge and 3.1 um on the
 south edge.
 
 
@@ -773,6 +767,29 @@ fakeram7_256x32    2      1.5 mW          3.0 mW
 fakeram7_64x28     2      0.8 mW          1.6 mW
 total                                     14.2 mW
 =================  =====  ==============  ==============
+
+The straps are sized from the current. The workload draws about 39.9 mW at
+SS, 63 mA per rail, of which the macros take 22.5 mA and the standard cells
+about 2.1 uA/um2. The sizes are listed below.
+
+=========  ==========  ==========  ==========================================
+Layer      Width       Pitch       Purpose
+=========  ==========  ==========  ==========================================
+M1, M2     rail        row         cell supply (followpins)
+M5         0.120 um    5.4 um      north-south over the rows; 1.08 um pitch
+                                   over the macros, onto their M4 pins
+M6         0.288 um    5.4 um      east-west, two pairs across each tap bank
+M7         0.544 um    10.8 um     north-south, joins M6 to M8, 28 cuts each
+M8         1.6 um      5.4 um      east-west mesh
+M9         1.6 um      10.8 um     north-south, the block's supply pins
+=========  ==========  ==========  ==========================================
+
+A 0.288 um M6 strap (1.32 ohm/um) that carries the 11 uA/um of its 5.4 um
+band over 5.4 um between M7 straps drops about 0.2 mV. The worst place is a
+tap bank, whose 1.27 mA reaches the M7 straps through 3 um of M6 and 2.7 um of
+M7, about 4 to 6 mV. The M7 straps take about 12% of the M7 tracks, which
+leaves room for the 11.7% that signal routing uses. The sign-off run
+measured 0.93% on VDD and 0.55% on VSS (run 05).
 
 At 0.63 V the macros draw about 22.5 mA. The standard-cell power comes from
 the activity of the sustained testbench run. SLVT is at most 32% of the
