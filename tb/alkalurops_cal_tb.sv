@@ -15,7 +15,7 @@ module alkalurops_cal_tb;
   localparam int DEPTH   = 1024;
   localparam int RDEPTH  = 256;
   localparam int RESULTS = 1024;
-  localparam int PENDING = 4;
+  localparam int PENDING = 12;
 
   localparam logic [7:0] R_ID         = 8'h00;
   localparam logic [7:0] R_RSTAT      = 8'h01;
@@ -1087,10 +1087,10 @@ module alkalurops_cal_tb;
   endtask
 
   // Identity taps, no subtraction and random full-scale data
+  // CFG_BUSY clears only after the capture, so SUB_EN is in force from then on
   task automatic plain_traffic();
     ring_write(R_CTRL, 16'h0000);
     cfg_wait();
-    smp_wait(40);
     traffic = T_RANDOM;
     kind = K_EXACT;
   endtask
@@ -1866,7 +1866,8 @@ module alkalurops_cal_tb;
     logic [15:0] count_new;
     logic [7:0]  unmapped [8];
     logic [7:0]  readonly [11];
-    watchdog_ns = 60000.0;
+    int          start_cycle;
+    watchdog_ns = 400000.0;
     start_up();
     plain_traffic();
 
@@ -1916,7 +1917,6 @@ module alkalurops_cal_tb;
     ring_write(R_CTRL, 16'hFFFF);
     ring_write(R_CTRL, 16'hFFFC);
     cfg_wait();
-    smp_wait(60);
     kind = K_EXACT;
 
     // Unmapped addresses and read-only registers
@@ -1969,6 +1969,23 @@ module alkalurops_cal_tb;
     if (value != 16'd900) fail($sformatf("DG0 reads %0d, the last write was 900", s16(value)));
     ring_read(R_DT + 3, value);
     if (value != 16'd1200) fail($sformatf("DT3 reads %0d, the last write was 1200", s16(value)));
+
+    // Back-to-back manual loads, so that transfers keep landing inside tap builds
+    start_cycle = cyc;
+    for (int round = 0; round < 8; round++) begin
+      read_tapsets(count_old);
+      smp_wait(7 * round);
+      for (int i = 0; i < 24; i++) begin
+        burst_wr[i] = 1'b1;
+        burst_addr[i] = ((i + round) % 3 == 0) ? R_DG_SET + 8'((5 * i + round) % 8) : R_DT_SET + 8'((3 * i + round) % 8);
+        burst_data[i] = 16'(((i % 2 == 0) ? 1 : -1) * (97 * i + 131 * round + 300));
+      end
+      ring_burst(24);
+      cfg_wait();
+      taps_wait(count_old, count_new);
+      model_commit_now();
+    end
+    note($sformatf("%0d cycles of manual loads into tap builds", cyc - start_cycle));
 
     // Register writes meeting a transfer in progress, all in a burst
     read_tapsets(count_old);
@@ -2191,7 +2208,6 @@ module alkalurops_cal_tb;
     if (value != 16'd0) fail($sformatf("DT6 reads %0d after the ring reset, 0 expected", s16(value)));
     ring_write(R_CTRL, 16'h0000);
     cfg_wait();
-    smp_wait(60);
     model_identity();
     kind = K_EXACT;
     smp_wait(500);
@@ -2211,7 +2227,6 @@ module alkalurops_cal_tb;
     if (value != 16'd0) fail($sformatf("DG7 reads %0d after the ring reset, 0 expected", s16(value)));
     ring_write(R_CTRL, 16'h0000);
     cfg_wait();
-    smp_wait(60);
     model_identity();
     kind = K_EXACT;
     smp_wait(500);
