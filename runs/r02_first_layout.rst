@@ -17,17 +17,17 @@ trees up to it.
 
 .. table:: Run 02 results
 
-   ========================  ============  ==============
-   Item                      Result        Limit
-   ========================  ============  ==============
-   Placed cells              68,962        about 50,000
-   Core                      192.9 x 126.9 1.5:1 at 54%
+   ========================  ==============  ==============
+   Item                      Result          Limit
+   ========================  ==============  ==============
+   Placed cells              68,962          about 50,000
+   Core                      192.9 x 126.9   1.5:1 at 54%
    Global-route overflow     0
    Router DRC markers        0
-   Setup WNS, SS (flow)      +19.7 ps      0
-   Hold WNS, FF (flow)       +7.6 ps       0
-   clk_smp insertion         375 ps        350 ps
-   ========================  ============  ==============
+   Setup WNS, SS (flow)      +19.7 ps        0
+   Hold WNS, FF (flow)       +7.6 ps         0
+   clk_smp insertion         375 ps          350 ps
+   ========================  ==============  ==============
 
 Fix taken into run 03: the root multiplexer and the four root gates are
 placed together at the centroid of their sinks behind a trunk from the

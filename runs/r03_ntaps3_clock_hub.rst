@@ -1,6 +1,6 @@
-==================================================
+====================================================
 Run 03: NTAPS = 3 with the clock hub at the centroid
-==================================================
+====================================================
 
 The netlist at NTAPS = 3 (54,967 cells) was laid out with the root
 multiplexer and the four root gates placed together at the centroid of

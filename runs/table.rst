@@ -1,0 +1,22 @@
+=========
+Run table
+=========
+
+Every layout run that decided something is listed below with the commit of
+its inputs. WNS and hold are the worst setup and hold slack at SS and FF.
+Figures marked (flow) come from the layout flow's own timing. The others
+come from the sign-off command on the routed layout. Area is the standard
+cell area without taps and fill.
+
+.. table:: Runs
+
+   ===  =======  ==============  ==========  ===  =========  ========  ===  ==========  =======================
+   Run  Commit   Stage reached   WNS (ps)    TNS  Hold (ps)  Overflow  DRC  Area (um2)  Record
+   ===  =======  ==============  ==========  ===  =========  ========  ===  ==========  =======================
+   01   ad76086  synthesis       n/a         n/a  n/a        n/a       n/a  n/a         r01_ntaps_trial
+   02   177fba6  final, NTAPS 5  +19.7 flow  0    +7.6 flow  0         0    n/a         r02_first_layout
+   03   9539927  final           +27.0 flow  0    +9.2 flow  0         0    8,392       r03_ntaps3_clock_hub
+   04   fdea4c9  sign-off        +45.3       0    +8.8       0         0    8,899       r04_grid_and_shift_hold
+   05   e80ec0b  sign-off        +65.9       0    +9.1       0         0    8,992       r05_first_signoff
+   06   024deb4  sign-off        +29.5       0    +7.4       0         0    9,016       r06_signoff_open
+   ===  =======  ==============  ==========  ===  =========  ========  ===  ==========  =======================
