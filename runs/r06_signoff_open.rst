@@ -48,5 +48,9 @@ moved the synthesis result slightly (55,582 to 55,188 cells). The worst
 paths are in the filter's adder tree at SS.
 
 The clock figures come from scripts/clock_report.tcl on this layout with
-the sign-off run's SS parasitics. The mutant survivors are listed in
+the sign-off run's SS parasitics. scripts/power_ratio.sh on the same
+layout and parasitics measured 1.53 mW of standard-cell power in the idle
+run against 16.06 mW under load at SS (9.55%), and 4.54% at TT, with 99.98%
+of the pins annotated. On run 05's layout it had measured 9.93% and 4.65%.
+The scan shift passed through all eight chains (9,829 flops). The mutant survivors are listed in
 signoff/pending.
