@@ -16,10 +16,10 @@ model-test:
 	$(PYTHON) model/gen_cases.py --check
 
 # ============================================================================
-# Function: lock, design, testbench and mutants on the RTL
+# Function: lock, design, testbench, coverage and mutants on the RTL
 # ============================================================================
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: function
 function:
