@@ -97,3 +97,9 @@ min = 4000
 [[goal]]
 figure = "bench_loop_cycles"          # residual out of the subtractor to changed subtraction
 max = 14
+
+# Outline at RTL freeze: 54% starting utilization at 1.5:1 gives a die of 185.06 x 123.66 um
+
+[[goal]]
+figure = "die_area_um2"
+max = 22885
