@@ -43,25 +43,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area [expr {($cell_area + $macro_area) / ($target_util / 100.0)}]
-set core_width [expr {sqrt($core_area * $aspect_ratio)}]
+lassign $core_area core_x0 core_y0 core_x1 core_y1
+set utilization [expr {100.0 * ($cell_area + $macro_area) / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
+puts [format "Cells %.1f um2, macros %.1f um2, starting utilization %.2f%% against %.1f%%" \
+  $cell_area $macro_area $utilization $target_util]
 
-# The row count keeps the north core edge on the M4 track pitch, so the
-# north macros stand flush with it and still have their pins on track. The
-# width then takes up the difference in area.
-set rows [expr {int(round($core_width / $aspect_ratio / $row_height))}]
-for {set step 0} {$step < 16} {incr step} {
-  set candidate [expr {$rows + ($step % 2 ? -1 : 1) * (($step + 1) / 2)}]
-  if {abs(fmod($core_margin + $candidate * $row_height + 1e-9, 0.048)) < 1e-6} {
-    set rows $candidate
-    break
-  }
+# The die stays as the SoC has planned it. A netlist that no longer fits
+# stops the flow here rather than growing the outline.
+if {$utilization > $max_util} {
+  error [format "starting utilization %.2f%% is over %.1f%% in the fixed outline" $utilization $max_util]
 }
-set sites [expr {int(round($core_area / ($rows * $row_height) / $site_width))}]
-puts [format "Cells %.1f um2, macros %.1f um2, core %d sites x %d rows" \
-  $cell_area $macro_area $sites $rows]
 
-initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
 source $platform/openRoad/make_tracks.tcl
 align_tracks
 

@@ -22,9 +22,13 @@ set fill_bases           {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAP
 set macro_masters        {fakeram7_128x64 fakeram7_256x32 fakeram7_64x28}
 
 # --------------------------------------------------------------- Floorplan ---
+# The outline is fixed from RTL freeze (54% starting utilization at 1.5:1,
+# derived in the plan). The core is 3407 sites by 454 rows inside a 0.54 um
+# margin, which keeps the north core edge on the M4 track pitch.
+set die_area             {0.000 0.000 185.058 123.660}
+set core_area            {0.540 0.540 184.518 123.120}
 set target_util          54.0
-set aspect_ratio         1.5
-set core_margin          0.540
+set max_util             60.0
 set macro_halo           1.0
 set macro_channel        16.0
 set min_channel          14.0

@@ -164,6 +164,9 @@ class Checker:
     def number(self, name):
         return float(self.settings[name])
 
+    def box(self, name):
+        return tuple(float(value) for value in self.settings[name].split())
+
     # A gap narrower than both keep-outs and one row holds no cells
     def flush(self):
         return 2 * self.number("macro_halo") + 0.27
@@ -172,8 +175,12 @@ class Checker:
     def check_settings(self):
         if self.number("target_util") != 54.0:
             self.fault(f"target utilization is {self.settings['target_util']}, not 54")
-        if self.number("aspect_ratio") != 1.5:
-            self.fault(f"aspect ratio is {self.settings['aspect_ratio']}, not 1.5")
+        core = self.box("core_area")
+        aspect = (core[2] - core[0]) / (core[3] - core[1])
+        if abs(aspect - 1.5) > 0.015:
+            self.fault(f"core aspect ratio is {aspect:.3f}, not 1.5")
+        if self.number("max_util") <= self.number("target_util"):
+            self.fault("maximum starting utilization is not above the target")
         if self.number("min_channel") < 14.0:
             self.fault("minimum macro channel is under 14 um")
         if self.number("macro_channel") < self.number("min_channel"):
@@ -187,11 +194,18 @@ class Checker:
         if self.settings.get("highest_layer") != "M7":
             self.fault("highest signal layer is not M7")
 
-    # Utilization at the floorplan, before taps, buffers and tree
+    # Fixed outline, and utilization at the floorplan before taps, buffers
+    # and tree
     def check_utilization(self, design):
+        die = self.box("die_area")
+        if design.die is None or any(abs(a - b) > 0.0005 for a, b in zip(design.die, die)):
+            self.fault(f"die {design.die} is not the fixed outline {die}")
         rows = design.rows
         core = (min(r[0] for r in rows), min(r[1] for r in rows),
                 max(r[2] for r in rows), max(r[1] for r in rows) + 0.27)
+        if any(abs(a - b) > 0.0005 for a, b in zip(core, self.box("core_area"))):
+            self.fault(f"core {tuple(round(v, 3) for v in core)} is not the fixed core "
+                       f"{self.box('core_area')}")
         area = 0.0
         for component in design.components.values():
             master = component["master"]
@@ -201,8 +215,10 @@ class Checker:
             area += width * height
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         utilization = 100.0 * area / core_area
-        self.notes.append(f"utilization {utilization:.2f}% of {core_area:.0f} um2 core "
-                          f"({core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um)")
+        self.notes.append(f"starting utilization {utilization:.2f}% against "
+                          f"{self.settings['target_util']}% in the {core_area:.0f} um2 core "
+                          f"({core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um), die "
+                          f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
         if abs(utilization - self.number("target_util")) > 1.0:
             self.fault(f"starting utilization {utilization:.2f}% is not within 1% of "
                        f"{self.settings['target_util']}%")
