@@ -26,6 +26,14 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
 # ============================================================================
+# Two copies in series on one ring
+# ============================================================================
+
+.PHONY: ring-pair
+ring-pair:
+	$(SIM_RUN) -f tb/ring_pair.f --top ring_pair_tb --seed 1
+
+# ============================================================================
 # Early constraints check on the placed design of the CI flow
 # ============================================================================
 
@@ -69,6 +77,32 @@ check-views: $(PNR)/views.done
 	  --sdc-shift $(SDC_SHIFT) --model-sdc $(PNR)/func_model.sdc
 
 own-checks: four-state scan-shift clock-report power-ratio slvt-share check-views
+
+# ============================================================================
+# Own checks on their bad inputs
+# ============================================================================
+
+# Each check must fail on its case in tests/cases, and for the reason that
+# the case plants. A pass, or a failure of another kind, stops the target.
+FAULTS_DIR ?= build/faults
+expect_fail = if $(1) > $(FAULTS_DIR)/$(2).log 2>&1; then \
+                echo "$(2): passed on its bad input"; exit 1; \
+              elif ! grep -Eq '$(3)' $(FAULTS_DIR)/$(2).log; then \
+                echo "$(2): failed without '$(3)', see $(FAULTS_DIR)/$(2).log"; exit 1; \
+              else echo "$(2): fails on its bad input, as it must"; fi
+
+.PHONY: own-faults
+own-faults:
+	@mkdir -p $(FAULTS_DIR)
+	@$(call expect_fail,$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan tests/cases/floorplan_bad.def,floorplan,FAIL: pins missing)
+	@$(call expect_fail,$(PYTHON) scripts/slvt_share.py --def tests/cases/bad_slvt.def,slvt,slvt_share_pct .* FAIL)
+	@$(call expect_fail,FOUR_STATE_BUILD=$(FAULTS_DIR)/four_state FOUR_STATE_SEEDS=1 \
+	  FOUR_STATE_NETLIST=tests/cases/bad_four_state.v scripts/four_state.sh,four_state,four_state_unknown [1-9])
+	@$(call expect_fail,$(PYTHON) scripts/scan_shift.py --netlist tests/cases/bad_scan_chain.v \
+	  --build $(FAULTS_DIR)/scan_chain,scan_chain,chain 5 is cut)
+	@$(call expect_fail,$(PYTHON) scripts/scan_shift.py --netlist tests/cases/bad_scan_enable.v \
+	  --build $(FAULTS_DIR)/scan_enable,scan_enable,broken 1 )
 
 # ============================================================================
 # CI and sign-off
