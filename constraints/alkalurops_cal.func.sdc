@@ -29,10 +29,12 @@ create_generated_clock -name clk_h -source [get_ports clk_smp] -edges {1 2 5} \
 create_generated_clock -name clk_q -source [get_ports clk_smp] -edges {1 2 9} \
   [get_pins u_clocks.u_q_gate.u_icg/GCLK]
 
-# clk_q leaves the block as hop_clk, and the tone generator samples hop_idx
-# on this forwarded edge at the pin.
-create_generated_clock -name hop_clk -source [get_pins u_clocks.u_q_gate.u_icg/GCLK] \
-  -master_clock clk_q -divide_by 1 [get_ports hop_clk]
+# hop_clk is the divide-by-4 register on the always-on branch, passed to
+# the pin by its multiplexer. It rises with clk_q and is high for two clk_smp
+# periods. The timer traces its latency through the register, and the tone
+# generator samples hop_idx on this edge at the pin.
+create_generated_clock -name hop_clk -source [get_ports clk_smp] -edges {1 5 9} \
+  [get_ports hop_clk]
 
 set_clock_uncertainty -setup 30  [get_clocks clk_smp]
 set_clock_uncertainty -setup 60  [get_clocks clk_h]

@@ -21,7 +21,8 @@ set_case_analysis 1 [get_ports scan_en]
 
 create_clock -name tst_clk -period 10000 [get_ports tst_clk]
 
-# hop_clk carries tst_clk out through the clk_q branch.
+# hop_clk carries tst_clk out through the always-on branch and its
+# multiplexer.
 create_generated_clock -name hop_clk -source [get_ports tst_clk] -divide_by 1 \
   [get_ports hop_clk]
 

@@ -41,15 +41,21 @@ insertion delay inside the block is at most 350 ps to clk_smp sinks and
 the converter. The block makes clk_h and clk_q itself by passing every second
 and every fourth clk_smp pulse through clock gates.
 
-The block forwards clk_q on hop_clk, and hop_idx is timed 1.8 ns against
-hop_clk at its pin. hop_clk is a 0.5 ns high pulse every 4 ns, not a clock of
-even duty cycle, and its rising edges coincide with clk_smp rising edges.
-hop_clk is the gated clk_q, so it stops while the block is idle and runs
-through a converter reset. The tone generator must take hop_idx on the rising
-edge of hop_clk and must not need hop_clk while it is stopped.
+The block forwards hop_clk to the tone generator, a free-running 250 MHz
+clock with a 50% duty cycle whose rising edge is the clk_q rising edge. It
+comes from a divide-by-4 register on the always-on branch, so it keeps
+running while the block idles and through a converter reset. hop_idx is
+timed 1.8 ns against hop_clk at its pin, and the tone generator takes hop_idx
+on the rising edge of hop_clk. In the SoC constraints hop_clk is a generated
+clock on the block's hop_clk pin, with the block's clk_smp pin as source and
+edges 1, 5 and 9, traced through the block's timing model. The delivered SDC
+defines it in that form on the port. Each copy's hop_clk phase follows its
+own rst_n release, so the two copies' hop clocks need not be in phase.
 
 tst_clk drives every flop in shift mode. tst_mode selects the mode and must be
-held at 0 in functional operation. In the delivered SDC, mode func holds
+held at 0 in functional operation. It must change only while clk_smp and
+tst_clk are stopped, because the clock multiplexers, the one on hop_clk
+included, can glitch when it changes. In the delivered SDC, mode func holds
 tst_mode at 0 and mode shift at 1.
 
 

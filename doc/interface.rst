@@ -24,7 +24,7 @@ adc_data     in    48     clk_smp     west   four samples, lane j in bits 12j+11
 adc_valid    in    1      clk_smp     west   adc_data holds a valid word
 chz_data     out   48     clk_smp     east   corrected samples, same lane order
 chz_valid    out   1      clk_smp     east   chz_data holds a valid word
-hop_clk      out   1                  south  forwarded clk_q, a 0.5 ns pulse every 4 ns, gated
+hop_clk      out   1                  south  forwarded clock, 250 MHz, 50% duty cycle, free-running
 hop_idx      out   6      hop_clk     south  hop index to the tone generator
 ring_clk     in    1                  south  register ring clock, 100 MHz, asynchronous to all others
 ring_rst_n   in    1      async       south  ring-domain reset, active low
@@ -95,14 +95,25 @@ corrected samples.
 3.3 Tone generator
 ------------------
 
-hop_clk is clk_q, gated with its tree. clk_q is made by passing every fourth
-clk_smp pulse, so hop_clk is high for 0.5 ns and low for 3.5 ns, and its
-rising edges coincide with clk_smp rising edges. It runs whenever the engine
-or the datapath is active, through every reset of the converter domains and
-while a configuration transfer is in progress, and it stops in idle. hop_idx
-changes only on a hop_clk rising edge, and the tone generator must not need
-hop_clk while it is stopped. hop_idx holds while CAL_EN is 0 and while a sweep
-end waits for the solver.
+hop_clk is a free-running 250 MHz clock, high for 2 ns and low for 2 ns. It
+is made from clk_smp by a divide-by-4 register on the always-on branch, and
+its rising edge is the rising edge of the engine clock clk_q. It runs
+whenever clk_smp runs, during resets and while the block idles. hop_idx
+changes only after a hop_clk rising edge and is stable from 1.8 ns before the
+next one (section 2). hop_idx holds while CAL_EN is 0 and while a sweep end
+waits for the solver.
+
+When rst_n is released the division phase is cleared once, and one low time
+of hop_clk can then be between 1 and 4 ns. The high time stays 2 ns, and
+hop_idx is 0 throughout. The two copies on a ring each take their hop_clk
+phase from their own rst_n release. In four-state simulation hop_clk is
+unknown from power-up until the fourth clk_smp edge after rst_n rises.
+
+In zero-delay simulation hop_clk rises in the same time step as hop_idx
+changes, after it, so a register on hop_clk takes each new index one hop_clk
+cycle earlier than the hardware does. An index lasts a whole hop, so this is
+harmless, but a simulation check must not count cycles from a hop_clk edge to
+an index change. In shift mode hop_clk carries tst_clk.
 
 3.4 Reset behaviour
 -------------------

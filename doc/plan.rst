@@ -485,20 +485,61 @@ The clock structure is built from kit cells behind wrapper modules.
 ::
 
     clk_smp --+-- root mux (tst_mode: tst_clk) -- clk_root --+-- u_aon_gate (aon_en) -- clk_aon (input, NCO phase, aon_ph, enables)
-    tst_clk --+                                             +-- u_dp_gate (en_dp) ---- clk_dp  (1 GHz datapath)
+    tst_clk --+                                             |                            +-- q_mark, hop_div -- u_hop_mux (tst_mode: clk_aon) ------- hop_clk
+                                                            +-- u_dp_gate (en_dp) ---- clk_dp  (1 GHz datapath)
                                                             +-- u_h_gate (en_h) ----- clk_h   (every second root pulse)
-                                                            +-- u_q_gate (en_q) ----- clk_q   (every fourth root pulse), hop_clk
+                                                            +-- u_q_gate (en_q) ----- clk_q   (every fourth root pulse)
     ring_clk -- ring mux (tst_mode: tst_clk) -- clk_ring (100 MHz)
 
-The four root gates are integrated clock gates on clk_root, and there are no
-divider registers. clk_h passes every second root pulse and clk_q every
+The four root gates are integrated clock gates on clk_root, and no internal
+clock comes from a divider register. clk_h passes every second root pulse and clk_q every
 fourth, because their enables carry the division phase aon_ph, a 2-bit
 always-on counter. aon_ph = 0 means that the next root edge is a clk_q edge,
 and every even value that it is a clk_h edge. clk_h is therefore high for
 0.5 ns and low for 1.5 ns, and clk_q high for 0.5 ns and low for 3.5 ns.
 Their rising edges coincide with clk_smp rising edges, and every clk_q edge
-is a clk_h edge. The block forwards clk_q on hop_clk, a 0.5 ns pulse every
-4 ns, and hop_idx is timed against that pin.
+is a clk_h edge.
+
+The tone generator receives hop_clk, a free-running 250 MHz clock with a 50%
+duty cycle whose rising edge is the clk_q rising edge. It is made in
+cal_clocks by three always-on registers that stay out of the scan chains.
+q_mark is loaded with aon_ph = 3, the same decode that en_q takes, and
+q_mark_d follows it. hop_div loads q_mark or q_mark_d, so it rises on every
+root edge that the clk_q gate can pass, whether the gate is open or not, and
+falls two root edges later. hop_clk is therefore high for 2 ns and low for
+2 ns. The cell multiplexer u_hop_mux after hop_div passes it in func and
+clk_aon in shift, so in shift hop_clk carries tst_clk. hop_clk runs whenever
+clk_smp runs, during reset and while the block idles, and the tone generator
+never sees it stop with the block.
+
+The phase clear at reset release (section 6) moves the clk_q grid once.
+hop_div follows the grid, so hop_clk rises only on clk_q edges, its high time
+stays 2 ns, and one low time lies between 1 and 4 ns. In four-state
+simulation aon_ph is unknown until the clear, so hop_clk is unknown from
+power-up until the fourth clk_smp edge after rst_n rises. hop_idx is 0
+throughout.
+
+The timer takes hop_clk as clk_smp divided by 4 at the port, with edges 1, 5
+and 9, and traces its latency through hop_div and the multiplexer. hop_idx,
+which clk_q registers launch, is timed 1.8 ns against the hop_clk pin as
+before. The pin now lags the clk_q tree by the register, an inverter and the
+multiplexer, and the two branches share only the root, so the hold check of
+hop_idx needs about 100 to 130 ps of delay cells on its six paths, which the
+hold repair adds. Setup keeps about 1.9 ns. The layout puts hop_div, the
+q_mark registers and u_hop_mux beside the hop_clk pin, so that the always-on
+tree reaches them with one short leaf.
+
+In zero-delay simulation hop_div and the hop_idx registers update in the
+same time step, and hop_clk rises after hop_idx has changed. A model of the
+tone generator that samples hop_idx on hop_clk then takes each new index one
+hop_clk cycle earlier than the hardware does. An index lasts a whole hop
+(SETTLE plus WINDOW valid words), so this is harmless, but such a model must
+not count cycles from a hop_clk edge to an index change.
+
+hop_clk is taken from a register and not from a gate, because a forwarded
+0.5 ns pulse at SS after a long SoC wire can fall below the receiver's
+minimum pulse width, and a gated clock would stop whenever the block idles.
+No flop inside the block is clocked by hop_clk.
 
 The divided clocks are gated rather than taken from divider registers. A
 clock taken from a divider register rises after the datapath clock in
@@ -549,7 +590,8 @@ Clock                      Period      Insertion, at most
 =========================  ==========  ===================
 clk_smp (aon and dp)       1.0 ns      350 ps
 clk_h                      2.0 ns      420 ps
-clk_q, hop_clk             4.0 ns      420 ps
+clk_q                      4.0 ns      420 ps
+hop_clk (at the pin)       4.0 ns
 ring_clk                   10 ns
 tst_clk (shift)            10 ns
 =========================  ==========  ===================

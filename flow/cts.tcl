@@ -110,9 +110,10 @@ for {set index 1} {$index <= $repeaters} {incr index} {
 }
 puts "Clock trunk of $repeaters repeaters over [format %.1f $trunk_length] um"
 
-# The forwarded clock leaves through a buffer of its own beside the pin, so
-# that the port's wire does not load the root of the clk_q tree. A port
-# buffer from placement is moved there, otherwise one is added.
+# The forwarded clock leaves through a buffer of its own beside the pin. A
+# port buffer from placement is moved there, otherwise one is added. The hop
+# divider registers and their multiplexer stand beside it, so that the
+# branch from the always-on tree to the pin is one short leaf.
 set pin [lindex [[$block findBTerm hop_clk] getBPins] 0]
 set box [$pin getBBox]
 set port [$block findBTerm hop_clk]
@@ -131,6 +132,11 @@ if {[regexp {^BUF} [[$port_driver getMaster] getName]]} {
   $port connect $forward_net
   [$forward findITerm A] connect $hop_net
   [$forward findITerm Y] connect $forward_net
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clocks\.(hop_div|q_mark|u_hop_mux\.)} [$inst getName]]} {
+    $inst setLocation [$box xMin] [expr {[$box yMax] + 4 * $dbu}]
+  }
 }
 detailed_placement
 

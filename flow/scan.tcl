@@ -38,9 +38,10 @@ proc swap_scan_flops {} {
     }
     set name [$inst getName]
 
-    # The clock unit's one register sits ahead of the root gates, about
-    # 200 ps before every other register, and holds a constant 1, so it
-    # stays out of the chains.
+    # The clock unit's registers stay out of the chains. aon_en sits ahead
+    # of the root gates, about 200 ps before every other register, and holds
+    # a constant 1. A chain through the hop divider would put hold buffers on
+    # the net that is the source of hop_clk.
     if {[string match u_clocks.* $name]} {
       continue
     }

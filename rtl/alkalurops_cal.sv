@@ -106,11 +106,13 @@ module alkalurops_cal
     .en_dp    (en_dp),
     .en_h     (en_h),
     .en_q     (en_q),
+    .aon_ph   (aon_ph),
     .clk_aon  (clk_aon),
     .clk_dp   (clk_dp),
     .clk_h    (clk_h),
     .clk_q    (clk_q),
-    .clk_ring (clk_ring)
+    .clk_ring (clk_ring),
+    .hop_clk  (hop_clk)
   );
 
   cal_resets u_resets (
@@ -374,7 +376,6 @@ module alkalurops_cal
   // Ports
   // ==========================================================================
 
-  assign hop_clk  = clk_q;
   assign scan_out = 8'd0;
 
 endmodule

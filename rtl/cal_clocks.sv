@@ -10,15 +10,20 @@ module cal_clocks (
   input  logic en_dp,
   input  logic en_h,
   input  logic en_q,
+  input  logic [1:0] aon_ph,
   output logic clk_aon,
   output logic clk_dp,
   output logic clk_h,
   output logic clk_q,
-  output logic clk_ring
+  output logic clk_ring,
+  output logic hop_clk
 );
 
   logic clk_root;
   logic aon_en;
+  logic q_mark;
+  logic q_mark_d;
+  logic hop_div;
 
   // ==========================================================================
   // Root select
@@ -72,6 +77,28 @@ module cal_clocks (
     .en      (en_q),
     .test_en (tst_mode),
     .gclk    (clk_q)
+  );
+
+  // ==========================================================================
+  // Forwarded hop clock
+  // ==========================================================================
+
+  // q_mark is set on the edge before each edge that the clk_q gate can pass,
+  // from the same phase decode as en_q, so hop_div rises only on that grid,
+  // also across the phase clear at reset release. hop_div is high for two
+  // root periods and runs while the engine is gated off.
+  always_ff @(posedge clk_aon) begin
+    q_mark   <= (aon_ph == 2'd3);
+    q_mark_d <= q_mark;
+    hop_div  <= q_mark | q_mark_d;
+  end
+
+  // Shift mode forwards the test clock, as every other branch does
+  cal_clk_mux u_hop_mux (
+    .clk0    (hop_div),
+    .clk1    (clk_aon),
+    .sel     (tst_mode),
+    .clk_out (hop_clk)
   );
 
   // ==========================================================================
