@@ -23,6 +23,8 @@ set group_paths [setting CLOCK_GROUP_PATHS 10000]
 set clocks          {clk_smp clk_h clk_q}
 set insertion_limit {clk_smp 350 clk_h 420 clk_q 420}
 set skew_limit      80
+set forwarded       hop_clk
+set duty_range      {45.0 55.0}
 
 proc finish {status message} {
   puts "clock_report $message $status"
@@ -234,6 +236,52 @@ proc path_skews {text sink_names} {
   return $found
 }
 
+# ====================================================== Forwarded clock ===
+# Arrival of one edge of a generated clock at its own port, with the source
+# latency that the timer traces through the divider register and the mux.
+proc port_edge {port clock transition delay} {
+  set clock_object [get_clocks $clock]
+  set found ""
+  set paths [[lindex [[sta::find_pin $port] vertices] 0] path_iterator $transition $delay]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp { (\S+) [\^v] \(clock prop\)} [$path tag] -> name] && $name eq $clock} {
+      set found [expr {1e12 * [$path arrival]}]
+    }
+  }
+  $paths finish
+  if {$found eq ""} {
+    error "no propagated $transition edge of $clock at port $port"
+  }
+  return $found
+}
+
+# High and low time at the pin, the shorter of each taken from the late
+# edge that opens it and the early edge that closes it
+proc forwarded_waveform {clock} {
+  global corner duty_range
+  set period [expr {1e12 * [[get_clocks $clock] period]}]
+  set fall_edge [expr {1e12 * [[get_clocks $clock] time fall]}]
+  set rise_late  [port_edge $clock $clock rise max]
+  set rise_early [port_edge $clock $clock rise min]
+  set fall_late  [port_edge $clock $clock fall max]
+  set fall_early [port_edge $clock $clock fall min]
+  set high [expr {$fall_early - $rise_late}]
+  set low  [expr {$period + $rise_early - $fall_late}]
+  lassign $duty_range low_pct high_pct
+  set status PASS
+  foreach value [list $high $low] {
+    set pct [expr {100.0 * $value / $period}]
+    if {$pct < $low_pct || $pct > $high_pct} {
+      set status FAIL
+    }
+  }
+  puts [format "clock_pin_ps %-7s %s rise %.1f..%.1f fall %.1f..%.1f high %.1f low %.1f of %.0f, duty %.0f-%.0f%% %s" \
+    $clock $corner $rise_early $rise_late [expr {$fall_early - $fall_edge}] [expr {$fall_late - $fall_edge}] \
+    $high $low $period $low_pct $high_pct $status]
+  return $status
+}
+
 # ================================================================= Main ===
 if {[catch {load_design} message]} {
   finish FAIL "cannot run: $message"
@@ -319,6 +367,10 @@ if {[catch {
   lassign $crossing skew key
   puts [format "clock_skew_ps %-15s %6.1f limit %d %s (%s)" crossings $skew $skew_limit \
     [expr {abs($skew) <= $skew_limit ? "PASS" : "FAIL"}] $key]
+
+  if {[forwarded_waveform $forwarded] ne "PASS"} {
+    incr failed
+  }
 } message]} {
   finish FAIL "cannot run: $message"
 }
