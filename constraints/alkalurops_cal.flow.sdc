@@ -19,3 +19,14 @@ set_input_delay 0 -clock clk_smp [get_ports scan_en]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en]
 # scan_en changes only while no edge depends on it, so no hold check applies.
 set_false_path -hold -from [get_ports scan_en]
+
+# ============================================================================
+# Shift-mode hold at the inputs
+# ============================================================================
+
+# In shift the input budgets count from the mean arrival of every flop on
+# tst_clk, and the ring and chain-head flops sit up to 30 ps behind it, so
+# their input hold is tighter there than in func (run 07: 3.3 ps at FF).
+# Layout repairs these inputs against a minimum delay 10 ps earlier.
+set_input_delay {*}$ring      -min -10 [get_ports {ring_in[*]}]
+set_input_delay {*}$converter -min -10 [get_ports {scan_in[*]}]

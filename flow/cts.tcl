@@ -82,6 +82,7 @@ foreach gate $gates {
   $gate setLocation $hub_x $hub_y
   replace_cell [$gate getName] $clock_gate_cell
 }
+[$block findInst mode_select_hub] setLocation $hub_x $hub_y
 insert_buffer -buffer_cell $clock_root_buffer -net [[$root_mux getFirstOutput] getNet] \
   -buffer_name clock_root -net_name clock_root -location $hub
 
@@ -134,7 +135,7 @@ if {[regexp {^BUF} [[$port_driver getMaster] getName]]} {
   [$forward findITerm Y] connect $forward_net
 }
 foreach inst [$block getInsts] {
-  if {[regexp {^u_clocks\.(hop_div|q_mark|u_hop_mux\.)} [$inst getName]]} {
+  if {[regexp {^u_clocks\.(hop_div|q_mark|u_hop_mux\.)|^mode_select_hop$} [$inst getName]]} {
     $inst setLocation [$box xMin] [expr {[$box yMax] + 4 * $dbu}]
   }
 }

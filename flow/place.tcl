@@ -20,6 +20,41 @@ global_placement -density $place_density -skip_io
 stitch_scan_chains $scan_chains
 buffer_scan_enable $scan_leaf_fanout $scan_buffer
 
+# ------------------------------------------------------------ Mode select ---
+# tst_mode is constant in both modes, so repair neither sizes nor buffers
+# its net, and may rebuild it through a weak inverter. Its loads at the
+# clock hub and the hop multiplexer at the south edge each get a buffer of
+# their own, kept from repair.
+set block [ord::get_db_block]
+set mode_net [[$block findBTerm tst_mode] getNet]
+set mode_groups {hub {} hop {}}
+foreach iterm [$mode_net getITerms] {
+  set group [expr {[string match u_clocks.u_hop_mux.* [[$iterm getInst] getName]] ? "hop" : "hub"}]
+  dict lappend mode_groups $group $iterm
+}
+dict for {group iterms} $mode_groups {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $mode_buffer] mode_select_$group]
+  set net [odb::dbNet_create $block mode_select_$group]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $mode_net
+  $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
+  puts "Mode select $group: [llength $iterms] loads"
+}
+$mode_net setDoNotTouch 1
+global_connect
+
 # ----------------------------------------------------- Placement, second ---
 global_placement -timing_driven -routability_driven -density $place_density
 

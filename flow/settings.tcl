@@ -66,6 +66,7 @@ set place_density        0.62
 set scan_chains          8
 set scan_leaf_fanout     24
 set scan_buffer          BUFx4_ASAP7_75t_L
+set mode_buffer          BUFx4f_ASAP7_75t_L
 set setup_margin         0.0
 set hold_margin          10.0
 
