@@ -59,9 +59,13 @@ scan-shift: $(PNR)/final.def
 	$(PYTHON) scripts/scan_shift.py --netlist $(PNR)/final.v --build build/scan_shift \
 	  $(foreach model,$(wildcard macros/*.sv),--model $(model))
 
+# Insertion and skew are judged at SS; hop_clk's waveform at SS and FF
 clock-report: $(PNR)/final.def
-	CLOCK_DEF=$(PNR)/final.def CLOCK_SPEF=$(PARASITICS)/SS.spef CLOCK_SDC=$(SDC_FUNC) \
-	  openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl
+	for corner in SS FF; do \
+	  CLOCK_DEF=$(PNR)/final.def CLOCK_SPEF=$(PARASITICS)/$$corner.spef CLOCK_SDC=$(SDC_FUNC) \
+	    CLOCK_CORNER=$$corner openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl \
+	    | tee $(PNR)/reports/clock_$$corner.rpt || exit 1; \
+	done
 
 power-ratio: $(PNR)/final.def
 	POWER_NETLIST=$(PNR)/final.v POWER_DEF=$(PNR)/final.def \
@@ -109,9 +113,11 @@ own-faults:
 # ============================================================================
 
 # CI: model, function on the RTL, the flow through global placement with its
-# floorplan check, equivalence of that netlist and the early constraints run.
+# floorplan check, equivalence of that netlist, the early constraints run, and
+# the own testbenches and checks that need no layout. The function checks and
+# the flow are independent, so CI runs them side by side (make -j).
 .PHONY: ci
-ci: model-test function ci-flow equiv-ci early four-state
+ci: model-test function ci-flow equiv-ci early four-state ring-pair own-faults
 
 # Sign-off: every level from a clean checkout to GDS and views, the sign-off
 # command in full, then the own checks on the same layout.
