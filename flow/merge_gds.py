@@ -40,7 +40,15 @@ def main():
     for path in sorted(glob.glob(os.path.join(args.platform, "gds", "asap7sc7p5t_28_*_220121a.gds"))):
         layout.read(path)
 
-    # The memories have no layout in the kit: their LEF outline stands in
+    # The memories have no layout in the kit, so they stay empty cells for
+    # the SoC to fill. Drawn from their LEF, the abstracts' own signal pins
+    # stand 24 nm from their supply stripes on M4 and would read as spacing
+    # faults of the block.
+    for name in MEMORIES:
+        index = layout.cell_by_name(name) if layout.has_cell(name) else None
+        if index is not None:
+            layout.cell(index).clear()
+
     empty = []
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and cell.is_empty() and cell.name not in MEMORIES:
