@@ -292,10 +292,10 @@ an input step to the first later change caused by the estimate update.
 3. Arithmetic
 =============
 
-Everything in this section is bit-exact except the CORDIC and the pilot
-response s_h, which are specified to a tolerance. The reference model matches
-the datapath bit for bit, and the testbench checks solver results against the
-tolerances of section 1.9. The shift >>> is arithmetic (floor). A
+Everything in this section is bit-exact, the CORDIC and the pilot response
+s_h included. The reference model matches the datapath and the engine bit for
+bit, and the testbench compares the solve, the estimates and the built taps
+with it exactly (section 1.9 gives the convergence tolerances). The shift >>> is arithmetic (floor). A
 division truncates toward zero. sat12 clamps to [-2048, 2047] and sat24 to
 the 24-bit signed range. Samples are 12-bit two's complement codes.
 
@@ -357,13 +357,17 @@ I and Q are 24-bit signed, LSB 2^-12 code, and reset to 0.
 3.5 Engine measurement
 ----------------------
 
-The engine samples the eight estimates every clk_q edge. vdelta is the number
-of valid words since the previous clk_q edge, taken from a 16-bit valid-word
-counter. Settling counts vdelta until the count reaches SETTLE. In the window
+The engine samples the eight estimates every clk_q edge, taking the
+demodulator registers as they were before that edge. vdelta is the number of
+valid words since the previous clk_q edge, taken from a 16-bit valid-word
+counter, so on clk_q edge k it counts the valid words of cycles k - 5 to
+k - 2. Settling counts vdelta until the count reaches SETTLE. In the window
 each clk_q cycle with vdelta != 0 adds I[23:8] and Q[23:8] of every phase,
 sign-extended, into 32-bit sums SI_p and SQ_p and adds vdelta to the window
 count, until the count reaches WINDOW (0 acts as 1). The hop then ends with
-acc_p[{bank, h}] += {SI_p, SQ_p}, each half with a 32-bit wrap.
+acc_p[{bank, h}] += {SI_p, SQ_p}, each half with a 32-bit wrap. The
+read-modify-write takes four clk_q cycles, five at a sweep end, and valid
+words in those cycles are not counted.
 
 3.6 Solver, fit and update
 --------------------------
@@ -371,10 +375,7 @@ acc_p[{bank, h}] += {SI_p, SQ_p}, each half with a 32-bit wrap.
 For each hop the solver forms S = sum of P_p at full width and shifts all nine
 vectors right by one common n, the smallest for which both components of S
 fit in 22 bits signed. A 16-iteration CORDIC gives each magnitude (with the
-CORDIC gain) and angle. Each angle must lie within 4 LSB of the exact angle of
-the shifted vector. Each magnitude must lie within 2^-14 of the exact
-magnitude times the CORDIC gain, relative, or within 2 LSB, whichever is
-larger::
+CORDIC gain) and angle::
 
     e_ph = sat16(((8 * mag_p - mag_S) << 16) / mag_S)        0 if mag_S = 0
     a_ph = ang_S - ang_p                                      16-bit wrap, 0 if mag_S = 0
@@ -383,21 +384,26 @@ ang_p and ang_S are the CORDIC angles of the vectors (AI, AQ). By section 1.2
 these are minus the tone phases, so a_ph is the phase lead of phase p over the
 sum.
 
-The reference model defines the CORDIC on the 22-bit vectors after the common
-shift. A vector with x < 0 is negated and z starts at half a turn (2^19),
-otherwise z starts at 0. Iteration i = 0..15 sets x to x + (y >>> i), y to
-y - (x >>> i) and z to z + atan[i] when y >= 0, with the opposite signs
-otherwise, where atan[i] = round(atan(2^-i) 2^20 / (2 pi)). The magnitude is
-the final x, CORDIC gain included, and the angle is ((z + 8) >>> 4) mod 65536.
-The model vectors (AI, -AQ) and takes ang_p - ang_S, which equals a_ph above
-within the angle tolerance.
+The CORDIC is exact as follows, and the reference model repeats it bit for
+bit. It is 36 bits wide, so no vector after the common shift is clamped, and
+x and y enter with two guard bits (shifted left by 2). A vector with x < 0 is
+negated and z starts at half a turn (2^19), otherwise z starts at 0.
+Iteration i = 0..15 sets x to x + (y >>> i), y to y - (x >>> i) and z to
+z + atan[i] when y >= 0, with the opposite signs otherwise, where
+atan[i] = round(atan(2^-i) 2^20 / (2 pi)). The magnitude is x >>> 2, CORDIC
+gain included, and the angle is ((z + 8) >>> 4) mod 65536.
 
-s_h is round(S(w_h) / (2 pi) * 65536) with w_h = 2 pi inc_h / 65536, and the
-value the engine uses must lie within 8 LSB of it. The model takes HALF terms
-of the sum below, where sin(a) is a 16-iteration rotation CORDIC of the binary
-angle a, about 32768 sin(2 pi a / 65536)::
+s_h is the filter response of section 1.5 at hop h in binary angle per
+sample, about S(w_h) / (2 pi) * 65536 with w_h = 2 pi inc_h / 65536. The
+engine forms it exactly from HALF terms::
 
-    s_h = (41722 sin(inc_h) - 20861 sin(2 inc_h) + 13907 sin(3 inc_h) + 32768) >>> 16
+    s_h = (20861 sin(inc_h) - 10430 sin(2 inc_h) + 6954 sin(3 inc_h) + 32768) >>> 16
+
+sin(a) is the same CORDIC in rotation, about 65536 sin(2 pi a / 65536). An
+angle in the far half turn is moved by half a turn and x starts negated. With
+z = a << 4, x = 159188 (2^16 over the CORDIC gain, two guard bits) and y = 0,
+iteration i sets x to x - (y >>> i), y to y + (x >>> i) and z to z - atan[i]
+when z >= 0, with the opposite signs otherwise, and the result is y >>> 2.
 
 The error table is written before the fit reads it. The fit uses exact
 integer sums and the DT16 of the phase in force when the fit runs::

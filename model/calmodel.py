@@ -250,8 +250,9 @@ def run_datapath(data, valid, dg16, dt16, ntaps, increments=29491, sub_en=True, 
     """Cycle model from adc_* to chz_* with the tone loop closed.
 
     Row c of every result belongs to the word on adc_* in cycle c; chz_* show
-    that row after seven clk_smp edges.  Cycle 0 is the first after reset,
-    and clk_h rises on the edge that ends the reset.  The residual of a word
+    that row after seven clk_smp edges, and estimates[c] holds every phase's
+    (I, Q) after the updates that the tone of word c sees.  Cycle 0 is the
+    first after reset, and clk_h rises on the edge that ends the reset.  The residual of a word
     then reaches the tone of the same phase exactly loop_delay updates (two
     cycles each) later, and an invalid word makes no update.
     """
@@ -271,6 +272,7 @@ def run_datapath(data, valid, dg16, dt16, ntaps, increments=29491, sub_en=True, 
     residual = np.zeros((cycles, LANES), dtype=np.int64)
     chz_data = np.zeros((cycles, LANES), dtype=np.int64)
     history_i = np.zeros((cycles, LANES), dtype=object)
+    estimates = np.zeros((cycles, PHASES, 2), dtype=np.int64)
     held = [0] * LANES
     word_delay = 2 * loop_delay
     for c in range(cycles):
@@ -289,6 +291,8 @@ def run_datapath(data, valid, dg16, dt16, ntaps, increments=29491, sub_en=True, 
         if valid[c]:
             held = list(residual[c] if sub_en else corrected[c])
         chz_data[c] = held
+        estimates[c, :, 0] = estimate_i
+        estimates[c, :, 1] = estimate_q
     return {
         "corrected": corrected,
         "residual": residual,
@@ -297,6 +301,7 @@ def run_datapath(data, valid, dg16, dt16, ntaps, increments=29491, sub_en=True, 
         "estimate_i": estimate_i,
         "estimate_q": estimate_q,
         "history_i": history_i,
+        "estimates": estimates,
         "cos": cos,
         "sin": sin,
     }
@@ -317,23 +322,25 @@ def pack_word(lanes):
 ATAN_TABLE = [int(math.floor(math.atan(2.0 ** -i) / (2 * math.pi) * (1 << 20) + 0.5))
               for i in range(CORDIC_ITERATIONS)]
 CORDIC_GAIN = math.prod(math.sqrt(1 + 2.0 ** (-2 * i)) for i in range(CORDIC_ITERATIONS))
-ROTATION_START = int(math.floor((1 << 19) / CORDIC_GAIN + 0.5))
+
+# x and y carry two guard bits in both modes
+CORDIC_GUARD_BITS = 2
+ROTATION_START = int(math.floor((1 << (16 + CORDIC_GUARD_BITS)) / CORDIC_GAIN + 0.5))
 
 
 def cordic_vector(x, y):
     """Magnitude and angle of (x, y) by 16 vectoring iterations.
 
-    Inputs are 22-bit signed.  A vector with x < 0 is first turned by half a
-    turn (x, y negated, angle starts at 2^19).  Iteration i = 0..15: if
-    y >= 0 then x += y >>> i, y -= x >>> i, z += ATAN_TABLE[i], else the
-    opposite signs; both shifts use the values from before the iteration.
-    x and y are 24-bit signed registers (no overflow for 22-bit inputs) and
-    z is 21-bit signed in units of 2^-20 turn.  The magnitude is x, which
-    carries the CORDIC gain of about 1.6468.  The angle is
-    ((z + 8) >>> 4) mod 65536, a 16-bit binary angle.
+    x and y enter shifted left by the two guard bits.  A vector with x < 0
+    is first turned by half a turn (x, y negated, angle starts at 2^19).
+    Iteration i = 0..15: if y >= 0 then x += y >>> i, y -= x >>> i,
+    z += ATAN_TABLE[i], else the opposite signs; both shifts use the values
+    from before the iteration.  z is in units of 2^-20 turn.  The magnitude
+    is x >>> 2, which carries the CORDIC gain of about 1.6468, and the angle
+    is ((z + 8) >>> 4) mod 65536, a 16-bit binary angle.
     """
-    x = np.array(x, dtype=np.int64)
-    y = np.array(y, dtype=np.int64)
+    x = np.array(x, dtype=np.int64) << CORDIC_GUARD_BITS
+    y = np.array(y, dtype=np.int64) << CORDIC_GUARD_BITS
     turn = x < 0
     x = np.where(turn, -x, x)
     y = np.where(turn, -y, y)
@@ -345,24 +352,23 @@ def cordic_vector(x, y):
         x = np.where(down, x + y_shift, x - y_shift)
         y = np.where(down, y - x_shift, y + x_shift)
         z = np.where(down, z + ATAN_TABLE[i], z - ATAN_TABLE[i])
-    return x, ((z + 8) >> 4) & 0xFFFF
+    return x >> CORDIC_GUARD_BITS, ((z + 8) >> 4) & 0xFFFF
 
 
 def cordic_sin(angle):
-    """Sine of a 16-bit binary angle by 16 rotation iterations, about 32768 * sin.
+    """Sine of a 16-bit binary angle by 16 rotation iterations, about 65536 * sin.
 
-    The angle is reduced to [-16384, 16383] by adding half a turn, which
-    negates the result.  z = angle << 4 (2^-20 turn), x = 318375 (2^19 over
-    the CORDIC gain, four guard bits), y = 0.  Iteration i: if z >= 0 then
+    An angle in the far half turn is moved by half a turn, with x starting
+    negated.  z = angle << 4 (2^-20 turn), x = 159188 (2^16 over the CORDIC
+    gain, two guard bits), y = 0.  Iteration i: if z >= 0 then
     x -= y >>> i, y += x >>> i, z -= ATAN_TABLE[i], else the opposite signs.
-    x and y are 21-bit signed registers.  The result is (y + 8) >>> 4,
-    negated after the reduction, 17-bit signed.
+    The result is y >>> 2.
     """
     angle = wrap(np.array(angle, dtype=np.int64), 16)
     flip = (angle >= 16384) | (angle < -16384)
     angle = np.where(flip, wrap(angle + 32768, 16), angle)
     z = angle << 4
-    x = np.full(angle.shape, ROTATION_START, dtype=np.int64)
+    x = np.where(flip, -ROTATION_START, ROTATION_START).astype(np.int64)
     y = np.zeros(angle.shape, dtype=np.int64)
     for i in range(CORDIC_ITERATIONS):
         up = z >= 0
@@ -371,12 +377,11 @@ def cordic_sin(angle):
         x = np.where(up, x - y_shift, x + y_shift)
         y = np.where(up, y + x_shift, y - x_shift)
         z = np.where(up, z - ATAN_TABLE[i], z + ATAN_TABLE[i])
-    y = (y + 8) >> 4
-    return np.where(flip, -y, y)
+    return y >> CORDIC_GUARD_BITS
 
 
-# Differentiator weights 2 (-1)^(k+1) / (k pi), scaled by 2^16, for k = 1..3
-RESPONSE_WEIGHTS = [41722, -20861, 13907]
+# Differentiator weights (-1)^(k+1) / (k pi), scaled by 2^16, for k = 1..3
+RESPONSE_WEIGHTS = [20861, -10430, 6954]
 
 
 _RESPONSE_CACHE = {}
@@ -428,13 +433,13 @@ def solve(acc_i, acc_q, opts=None):
     """Gain and angle errors per hop and phase from the accumulator words.
 
     acc_i, acc_q: shape (hops, 8), signed 32-bit.  The nine vectors of a hop
-    share one shift; a phase vector that still exceeds 22 bits after it is
-    clamped to 22 bits.  Angles are those of the phasor AI - j AQ: the tone is
-    rebuilt as I cos + Q sin, so a sample taken late by tau makes Q negative.
-    S is 35-bit signed; e_p's numerator is 43-bit signed and mag_S 23-bit.
-    A CORDIC that vectors (AI, AQ) directly must negate its angle.  Without
-    angle_wrap the errors are taken from the plain mean of the eight signed
-    angles, which is the fault that the sum phasor avoids.
+    share one shift, which brings S into 22 bits.  The CORDIC vectors
+    (AI, AQ), whose angle is minus the tone phase, because the tone is
+    rebuilt as I cos + Q sin, so the phase lead of phase p is
+    a = ang_S - ang_p.  S is 35-bit signed; e_p's numerator is 43-bit signed
+    and mag_S 23-bit.  Without angle_sign the lead takes the wrong sign.
+    Without angle_wrap the errors are taken from the plain mean of the eight
+    signed angles, which is the fault that the sum phasor avoids.
     Returns (e, a), 16-bit signed each, shape (hops, 8).
     """
     opts = opts or options()
@@ -447,9 +452,8 @@ def solve(acc_i, acc_q, opts=None):
 
     vector_i = np.concatenate(((acc_i >> shift[:, None]), (sum_i >> shift)[:, None]), axis=1)
     vector_q = np.concatenate(((acc_q >> shift[:, None]), (sum_q >> shift)[:, None]), axis=1)
-    vector_i = saturate(vector_i, CORDIC_INPUT_BITS)
-    vector_q = saturate(vector_q, CORDIC_INPUT_BITS)
-    magnitude, angle = cordic_vector(vector_i, sign * vector_q)
+    magnitude, angle = cordic_vector(vector_i, vector_q)
+    angle = (sign * angle) & 0xFFFF
 
     mag_p = magnitude[:, :PHASES]
     mag_s = magnitude[:, PHASES:]
@@ -605,6 +609,95 @@ class Engine:
         self.dg = [wrap(int(v), 16) << 8 for v in dg_set]
         self.dt = [wrap(int(v), 16) << 8 for v in dt_set]
         self.tapsets += 1
+
+
+# ============================================================================
+# Engine measurement, cycle by cycle
+# ============================================================================
+
+# clk_smp edge n samples the word of cycle n.  The converter reset ends on
+# edge -1, a clk_q edge, so clk_q rises on every edge n with n % 4 == 3.
+# An estimate update that the tone of word c sees is loaded into the
+# demodulator register on edge c + 1 (phases 0-3) or c + 2 (phases 4-7).
+RMW_CYCLES = 4
+
+
+def engine_capture(estimates, edge):
+    """(I16, Q16) of every phase as the engine registers them on clk_q edge `edge`.
+
+    estimates is run_datapath's per-cycle (I, Q) state.  The engine takes the
+    demodulator registers as they were before the edge.
+    """
+    estimates = np.asarray(estimates, dtype=np.int64)
+    sample = np.zeros((PHASES, 2), dtype=np.int64)
+    for p in range(PHASES):
+        row = edge - 2 - (p >= LANES)
+        if row >= 0:
+            sample[p] = estimates[min(row, len(estimates) - 1), p]
+    return sample >> 8
+
+
+def hop_windows(valid, settle, window, hop_count, sweeps=1):
+    """clk_q edges whose estimate samples make up each hop's window sums.
+
+    The sequencer waits at the settle of hop 0 with a zero count before
+    cycle 0.  vdelta on clk_q edge k counts the valid words of cycles k - 5
+    to k - 2 (the valid-word counter moves on E1 and is registered on clk_q).
+    A settle cycle adds vdelta to its count and ends once the count reaches
+    SETTLE; a window cycle with vdelta != 0 adds the estimates and vdelta and
+    ends once the count reaches WINDOW (0 acts as 1).  The hop then spends
+    RMW_CYCLES on the accumulator, and a sweep end one more cycle, in which
+    valid words are not counted.  Returns a list with one list of edges per
+    hop, in order, for the given number of sweeps.
+    """
+    valid = np.asarray(valid, dtype=bool)
+    counts = np.concatenate(([0], np.cumsum(valid)))
+    window_len = max(window, 1)
+    hops = []
+    edges = []
+    state = "settle"
+    count = 0
+    pause = 0
+    hop = 0
+    for edge in range(3, len(valid) + 8, 4):
+        first = max(edge - 5, 0)
+        last = min(max(edge - 1, 0), len(valid))
+        vdelta = int(counts[last] - counts[first]) if last > first else 0
+        if pause:
+            pause -= 1
+            if pause == 0:
+                state = "settle"
+            continue
+        if state == "settle":
+            count += vdelta
+            if count >= settle:
+                state = "window"
+                count = 0
+        else:
+            count += vdelta
+            if vdelta:
+                edges.append(edge)
+                if count >= window_len:
+                    hops.append(edges)
+                    edges = []
+                    count = 0
+                    pause = RMW_CYCLES
+                    if hop + 1 >= hop_count:
+                        hop = 0
+                        pause += 1
+                        if len(hops) >= sweeps * hop_count:
+                            break
+                    else:
+                        hop += 1
+    return hops
+
+
+def window_sums(estimates, edges):
+    """SI_p and SQ_p of one window, 32-bit wrap, from the captured estimates."""
+    total = np.zeros((PHASES, 2), dtype=np.int64)
+    for edge in edges:
+        total += engine_capture(estimates, edge)
+    return wrap(total[:, 0], 32), wrap(total[:, 1], 32)
 
 
 # ============================================================================

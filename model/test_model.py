@@ -348,7 +348,7 @@ def test_cordic_accuracy():
     assert magnitude.max() < 2 ** 23
 
     turn = np.arange(0, 65536, 3)
-    assert np.abs(cal.cordic_sin(turn) - 32768 * np.sin(2 * np.pi * turn / 65536)).max() <= 3
+    assert np.abs(cal.cordic_sin(turn) - 65536 * np.sin(2 * np.pi * turn / 65536)).max() <= 4
 
     for ntaps in NTAPS_ALL:
         increments = np.arange(0, 65536, 5)
@@ -356,6 +356,83 @@ def test_cordic_accuracy():
         response = cal.pilot_response(increments, ntaps)
         assert np.abs(response - np.round(exact)).max() <= 2
         assert np.abs(response).max() < 32768
+
+
+def test_cordic_guard_bits_and_angle_sign():
+    # Guard bits keep the magnitude of a small vector within its last bits
+    magnitude, angle = cal.cordic_vector([1000, -1000, 0], [0, 0, 1000])
+    assert np.abs(magnitude - 1000 * cal.CORDIC_GAIN).max() <= 2
+    assert np.abs(cal.wrap(angle - np.array([0, 32768, 16384]), 16)).max() <= 4
+
+    # The lead of a phase over the sum is positive for a tone that is early
+    lead = 300
+    angle = 2 * np.pi * np.array([lead] + [0] * 7) / 65536
+    acc_i = np.round(1e5 * np.cos(angle))[None, :]
+    acc_q = np.round(-1e5 * np.sin(angle))[None, :]
+    _, error = cal.solve(acc_i, acc_q)
+    assert abs(error[0, 0] - 7 * lead // 8) <= 4
+    _, flipped = cal.solve(acc_i, acc_q, cal.options(angle_sign=False))
+    assert abs(flipped[0, 0] + 7 * lead // 8) <= 4
+
+
+# ============================================================================
+# Engine measurement
+# ============================================================================
+
+def test_estimate_history_matches_final_estimates():
+    rng = np.random.default_rng(4)
+    data = rng.integers(-800, 800, (400, 4))
+    valid = rng.random(400) < 0.8
+    valid[-20:] = False
+    result = cal.run_datapath(data, valid, [0] * 8, [0] * 8, 3, mu=5)
+    final = result["estimates"][-1]
+    assert list(final[:, 0]) == list(result["estimate_i"])
+    assert list(final[:, 1]) == list(result["estimate_q"])
+    assert np.any(final != 0)
+
+
+def test_engine_capture_takes_registers_before_the_edge():
+    estimates = np.zeros((40, 8, 2), dtype=np.int64)
+    estimates[10:, :, 0] = 256
+    estimates[20:, :, 1] = -512
+    # Phases 0-3 load on edge c + 1, phases 4-7 on edge c + 2
+    assert list(cal.engine_capture(estimates, 11)[:, 0]) == [0] * 8
+    assert list(cal.engine_capture(estimates, 12)[:, 0]) == [1] * 4 + [0] * 4
+    assert list(cal.engine_capture(estimates, 13)[:, 0]) == [1] * 8
+    assert list(cal.engine_capture(estimates, 23)[:, 1]) == [-2] * 8
+
+
+def test_hop_windows_count_valid_words():
+    settle, window, hops = 40, 16, 3
+    valid = np.zeros(600, bool)
+    valid[64:] = True
+    result = cal.hop_windows(valid, settle, window, hops)
+    assert len(result) == hops
+    for edges in result:
+        assert len(edges) == window // 4
+        assert all(edge % 4 == 3 for edge in edges)
+        assert np.all(np.diff(edges) == 4)
+    # Settle, window and four read-modify-write cycles per hop
+    spacing = [b[0] - a[0] for a, b in zip(result, result[1:])]
+    assert spacing == [settle + window + 4 * cal.RMW_CYCLES] * (hops - 1)
+    # The counter moves on E1 and is registered on clk_q, so the count starts late
+    assert settle < result[0][0] - 64 <= settle + 12
+
+    # A gap stretches the hop, and a window of 0 acts as 1
+    gapped = valid.copy()
+    gapped[100:180] = False
+    later = cal.hop_windows(gapped, settle, window, hops)
+    assert later[0][0] - result[0][0] == 80
+    assert all(len(edges) == 1 for edges in cal.hop_windows(valid, settle, 0, hops))
+
+
+def test_window_sums_add_captured_estimates():
+    estimates = np.zeros((60, 8, 2), dtype=np.int64)
+    estimates[:, :, 0] = np.arange(8)[None, :] * 256
+    estimates[:, :, 1] = -256
+    sum_i, sum_q = cal.window_sums(estimates, [19, 23, 27])
+    assert list(sum_i) == [3 * p for p in range(8)]
+    assert list(sum_q) == [-3] * 8
 
 
 # ============================================================================

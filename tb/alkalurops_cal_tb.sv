@@ -305,10 +305,13 @@ module alkalurops_cal_tb;
   logic [63:0] vec_in  [200000];
   logic [63:0] vec_out [200000];
   logic [31:0] vec_ring [4096];
+  logic [31:0] vec_reg [256];
   int          vec_in_len = 0;
   int          vec_out_len = 0;
   int          vec_ring_len = 0;
+  int          vec_reg_len = 0;
   int          vec_ptr = 0;
+  int          vec_start = 0;
   bit          vec_feed = 1'b0;
   bit          vec_collect = 1'b0;
   int          vec_seen = 0;
@@ -340,7 +343,52 @@ module alkalurops_cal_tb;
   int          hop_rises = 0;
   int          last_rise = 0;
 
+  // Hop plan in force; for a while after a write to CTRL or HOP_COUNT the plan before it
+  // still counts, because the engine takes the count at the end of each hop
+  int          plan_hops = 64;
+  int          plan_hops_before = 64;
+  int          plan_relaxed_until = 0;
+
   always @(posedge cclk) cyc <= cyc + 1;
+
+  // hop_clk as a clock: a 4-cycle period with half of it high, from some cycles after each
+  // converter reset release on, and hop_idx moving only at its rising edge
+  real judge_clock_from = 1.0e12;
+  real hop_rise_at = -1.0;
+  real hop_fall_at = -1.0;
+  int  hop_period_bad = 0;
+  int  hop_idx_bad = 0;
+  bit  hop_idx_judged = 1'b0;
+  int  hop_edges = 0;
+
+  always @(posedge hop_clk) begin
+    real now;
+    now = $realtime;
+    if (!tst_mode && smp_run && hop_rise_at >= judge_clock_from && hop_fall_at > hop_rise_at) begin
+      if (rabs((now - hop_rise_at) - 8.0 * smp_half) > 0.002 || rabs((hop_fall_at - hop_rise_at) - 4.0 * smp_half) > 0.002) begin
+        hop_period_bad++;
+        if (hop_period_bad <= 3)
+          fail($sformatf("hop_clk period %0.3f ns, high %0.3f ns; %0.3f and %0.3f expected",
+                         now - hop_rise_at, hop_fall_at - hop_rise_at, 8.0 * smp_half, 4.0 * smp_half));
+      end
+    end
+    hop_rise_at = now;
+    hop_edges++;
+  end
+
+  always @(negedge hop_clk) hop_fall_at = $realtime;
+
+  // Looked at 1 ps later, so a rising edge in the same time step has been seen
+  always @(hop_idx) begin
+    real changed;
+    changed = $realtime;
+    #0.001;
+    if (hop_idx_judged && !$isunknown(hop_idx) && (changed - hop_rise_at > 0.005 || hop_rise_at > changed)) begin
+      hop_idx_bad++;
+      if (hop_idx_bad <= 3)
+        fail($sformatf("hop_idx moved to %0d %0.3f ns after the last hop_clk rising edge", hop_idx, changed - hop_rise_at));
+    end
+  end
 
   // hop_clk is looked at a quarter period after each rising edge, where a pulse of any
   // duty cycle is high, and zero-width glitches of an event-driven simulator are gone
@@ -493,12 +541,19 @@ module alkalurops_cal_tb;
     end
   endfunction
 
+  function automatic int plan_next(input int hop, input int hops);
+    return (hop + 1 >= hops) ? 0 : hop + 1;
+  endfunction
+
   function automatic void check_hop(input int m, input logic [5:0] hop_seen, input logic rise);
     if (hop_seen !== hop_last) begin
+      int planned;
+      planned = plan_next(int'(hop_last), plan_hops);
       if (!tst_mode && !rise) fail($sformatf("hop_idx changed to %0d away from a hop_clk edge", hop_seen));
       if (hop_fixed) fail($sformatf("hop_idx moved to %0d while calibration is off", hop_seen));
-      else if (!(hop_seen == hop_last + 6'd1 || hop_seen == 6'd0))
-        fail($sformatf("hop_idx jumped from %0d to %0d", hop_last, hop_seen));
+      else if (int'(hop_seen) != planned &&
+               !(m < plan_relaxed_until && (int'(hop_seen) == plan_next(int'(hop_last), plan_hops_before) || hop_seen == 6'd0)))
+        fail($sformatf("hop_idx went from %0d to %0d, the plan of %0d hops gives %0d", hop_last, hop_seen, plan_hops, planned));
       if (dwell_min > 0 && dwell_armed && hop_words < dwell_min)
         fail($sformatf("hop %0d lasted %0d valid words, at least %0d expected", hop_last, hop_words, dwell_min));
       if (dwell_min > 0) dwell_armed = 1'b1;
@@ -530,6 +585,7 @@ module alkalurops_cal_tb;
       if (cst == C_ASSERT && m - cst_since >= 16) begin
         cst = C_RESET;
         cst_since = m;
+        hop_idx_judged = 1'b1;
       end
       return;
     end
@@ -622,7 +678,7 @@ module alkalurops_cal_tb;
         end
       end
       T_FILE: begin
-        if (vec_feed && vec_ptr < vec_in_len) begin
+        if (vec_feed && word >= vec_start && vec_ptr < vec_in_len) begin
           valid = vec_in[vec_ptr][48];
           data = vec_in[vec_ptr][47:0];
           vec_ptr++;
@@ -683,6 +739,10 @@ module alkalurops_cal_tb;
   int          conv_rise_edge = -1000;
   bit          conv_last_fall = 1'b1;
   bit          conv_seen_ready = 1'b0;
+
+  // CFG_BUSY, once seen clear, stays clear until a write or a reset
+  bit          busy_cleared = 1'b0;
+  bit          busy_may_rise = 1'b1;
 
   localparam int V_READY = 0;
   localparam int V_DOWN  = 1;
@@ -781,7 +841,13 @@ module alkalurops_cal_tb;
         return 16'h0000;
       end
       if (wr) begin
+        if (addr == R_HOP_COUNT || addr == R_CTRL) begin
+          plan_hops_before = plan_hops;
+          plan_relaxed_until = cyc + 4000;
+        end
         regs[addr] = clamp_write(addr, word);
+        if (addr == R_HOP_COUNT) plan_hops = int'(regs[addr]);
+        busy_may_rise = 1'b1;
         push_result(p_status, seen);
         if (addr >= R_DG_SET && addr <= 8'h1F) manual_follow(int'(addr[2:0]));
         return regs[addr];
@@ -794,6 +860,12 @@ module alkalurops_cal_tb;
         view = conv_view(p_header_edge);
         if (seen[0]) saw_ready(p_header_edge, "RSTAT shows CONV_READY");
         if (view == V_READY && !seen[0]) fail("RSTAT lost CONV_READY");
+        if (seen[1] && busy_cleared && !busy_may_rise)
+          fail("RSTAT shows CFG_BUSY again with no write or reset since it cleared");
+        if (!seen[1] && view == V_READY) begin
+          busy_cleared = 1'b1;
+          busy_may_rise = 1'b0;
+        end
         return {14'd0, seen[1:0]};
       end
       if (addr == R_CSTAT) return {13'd0, seen[2:0]};
@@ -821,10 +893,12 @@ module alkalurops_cal_tb;
       int         view;
       status = seen[12:11];
       view = conv_view(edge_index);
+      // ID and RSTAT first, then the converter reset, then the map
       if (addr == R_ID || addr == R_RSTAT) allowed = (status == (wr ? ST_ERR_ADDR : ST_OK));
-      else if (!is_mapped(addr) || (wr && is_status(addr))) allowed = (status == ST_ERR_ADDR);
-      else if (view == V_READY) allowed = (status == ST_OK);
       else if (view == V_DOWN) allowed = (status == ST_ERR_RESET);
+      else if (!is_mapped(addr) || (wr && is_status(addr)))
+        allowed = (status == ST_ERR_ADDR) || (view == V_EITHER && status == ST_ERR_RESET);
+      else if (view == V_READY) allowed = (status == ST_OK);
       else allowed = (status == ST_OK || status == ST_ERR_RESET);
       if (!allowed) begin
         fail($sformatf("%s of %02h answered with status %0d (converter view %0d)", wr ? "write" : "read", addr, status, view));
@@ -860,6 +934,10 @@ module alkalurops_cal_tb;
       if (r_reset[r % RDEPTH]) begin
         p_data_next = 1'b0;
         regs_reset();
+        busy_may_rise = 1'b1;
+        plan_hops_before = plan_hops;
+        plan_relaxed_until = cyc + 4000;
+        plan_hops = 64;
         expected = '0;
       end else if (r_reset[(r - 1) % RDEPTH]) begin
         p_data_next = 1'b0;
@@ -959,6 +1037,31 @@ module alkalurops_cal_tb;
     ring_lock = 1'b0;
   endtask
 
+  // A write followed by back-to-back status reads, with pad idle words between them, so
+  // that the reads fall on either parity of the transfer's handshake
+  task automatic busy_probe(input logic [7:0] addr, input logic [15:0] data, input int pad);
+    int base;
+    int waited;
+    lock_ring();
+    base = res_count;
+    tx_q.push_back({1'b1, 1'b1, 1'b0, 5'd0, addr});
+    tx_q.push_back(data);
+    repeat (pad) tx_q.push_back(16'h0000);
+    for (int i = 0; i < 12; i++) begin
+      tx_q.push_back({1'b1, 1'b0, 1'b0, 5'd0, R_RSTAT});
+      tx_q.push_back(16'h0000);
+    end
+    waited = 0;
+    while (res_count < base + 13 && waited < 120) begin
+      @(negedge rclk);
+      waited++;
+    end
+    if (res_count < base + 13) fail("busy probe: answers missing");
+    else if (res_st[(base + 1) % RESULTS] == ST_OK && !res_data[(base + 1) % RESULTS][1])
+      fail("RSTAT right after a configuration write shows CFG_BUSY clear");
+    ring_lock = 1'b0;
+  endtask
+
   task automatic ring_drain();
     while (tx_q.size() > 0) @(negedge rclk);
     ring_wait(4);
@@ -1005,7 +1108,24 @@ module alkalurops_cal_tb;
       previous = count;
       polls++;
       if (polls > 400) begin
-        fail($sformatf("tap set never committed (TAPSETS %0d)", count));
+        fail($sformatf("tap set never committed (TAPSETS %0d, RSTAT %04h, CSTAT %04h)", count, rstat, cstat));
+        break;
+      end
+      ring_wait(6);
+    end
+  endtask
+
+  // Waits for the engine to finish whatever tap sets the last writes started
+  task automatic taps_wait_any();
+    logic [15:0] cstat;
+    int          polls;
+    polls = 0;
+    forever begin
+      ring_read(R_CSTAT, cstat);
+      if (!cstat[2]) break;
+      polls++;
+      if (polls > 400) begin
+        fail("TAP_BUSY never cleared");
         break;
       end
       ring_wait(6);
@@ -1028,6 +1148,7 @@ module alkalurops_cal_tb;
     conv_fall_edge = rcyc;
     conv_last_fall = 1'b1;
     conv_seen_ready = 1'b0;
+    busy_may_rise = 1'b1;
     imp_word = -1;
   endtask
 
@@ -1039,6 +1160,8 @@ module alkalurops_cal_tb;
     q_moved = 1'b0;
     conv_rise_edge = rcyc;
     conv_last_fall = 1'b0;
+    busy_may_rise = 1'b1;
+    judge_clock_from = $realtime + 20.0 * smp_half;
     model_identity();
     for (int p = 0; p < 8; p++)
       if (regs[R_DG_SET + 8'(p)] != 16'h0000 || regs[R_DT_SET + 8'(p)] != 16'h0000) manual_follow(p);
@@ -1076,6 +1199,7 @@ module alkalurops_cal_tb;
     cst = C_RESET;
     cst_since = cyc;
     q_known = 1'b0;
+    hop_idx_judged = 1'b1;
     ring_wait(3);
     ring_rst_n = 1'b1;
     ring_wait(3);
@@ -1434,15 +1558,16 @@ module alkalurops_cal_tb;
     plain_traffic();
     smp_wait(600);
 
-    // Gates close
+    // Gates close, and the forwarded hop clock keeps running
     idle = 1'b1;
     smp_wait(200);
-    rises = hop_rises;
+    rises = hop_edges;
     smp_wait(100);
-    if (hop_rises != rises) fail("hop_clk still runs 200 cycles into an idle gap");
+    if (hop_edges - rises < 24) fail($sformatf("hop_clk rose %0d times in 100 cycles of an idle gap, 25 expected", hop_edges - rises));
     $display("FIGURE idle_from_ns %0d", $rtoi($realtime) - 100);
+    rises = hop_edges;
     smp_wait(1000);
-    if (hop_rises != rises) fail("hop_clk ran during the idle gap");
+    if (hop_edges - rises < 249) fail($sformatf("hop_clk rose %0d times in 1000 idle cycles, 250 expected", hop_edges - rises));
     $display("FIGURE idle_to_ns %0d", $rtoi($realtime));
 
     // Register traffic while every gate is closed
@@ -1454,11 +1579,10 @@ module alkalurops_cal_tb;
     ring_write(R_DT_SET + 8'd2, 16'hFD44);
     ring_write(R_DT_SET + 8'd5, 16'd0333);
     cfg_wait();
-    if (hop_rises == rises) fail("hop_clk did not run for the configuration transfer in idle");
     smp_wait(4000);
-    rises = hop_rises;
+    rises = hop_edges;
     smp_wait(100);
-    if (hop_rises != rises) fail("hop_clk did not stop again after the register writes");
+    if (hop_edges - rises < 24) fail("hop_clk stopped after the register writes in idle");
     read_tapsets(count_new);
     if (count_new == count_old) fail($sformatf("TAPSETS read with every gate closed still shows %0d", count_new));
     ring_read(R_DG + 8'd2, value);
@@ -1694,7 +1818,11 @@ module alkalurops_cal_tb;
   // Run: vectors
   // ==========================================================================
 
-  string case_suffix [3] = '{".in.hex", ".out.hex", ".ring.hex"};
+  string case_suffix [4] = '{".in.hex", ".out.hex", ".ring.hex", ".reg.hex"};
+
+  // Line 0 of a case's stream is this many words after the first word after reset, so
+  // the tone generator phase is known
+  localparam int CASE_START = 8192;
 
   task automatic load_case(input string name, output bit found);
     string path;
@@ -1714,18 +1842,23 @@ module alkalurops_cal_tb;
       vec_out[i] = {64{1'b1}};
     end
     for (int i = 0; i < 4096; i++) vec_ring[i] = {32{1'b1}};
+    for (int i = 0; i < 256; i++) vec_reg[i] = {32{1'b1}};
     path = {"tests/cases/", name, ".in.hex"};
     $readmemh(path, vec_in);
     path = {"tests/cases/", name, ".out.hex"};
     $readmemh(path, vec_out);
     path = {"tests/cases/", name, ".ring.hex"};
     $readmemh(path, vec_ring);
+    path = {"tests/cases/", name, ".reg.hex"};
+    $readmemh(path, vec_reg);
     vec_in_len = 0;
     while (vec_in_len < 200000 && vec_in[vec_in_len][63] == 1'b0) vec_in_len++;
     vec_out_len = 0;
     while (vec_out_len < 200000 && vec_out[vec_out_len][63] == 1'b0) vec_out_len++;
     vec_ring_len = 0;
     while (vec_ring_len < 4096 && vec_ring[vec_ring_len][31:24] == 8'h00) vec_ring_len++;
+    vec_reg_len = 0;
+    while (vec_reg_len < 256 && vec_reg[vec_reg_len][31:24] == 8'h00) vec_reg_len++;
     if (vec_in_len == 0 || vec_out_len == 0) begin
       fail($sformatf("test case %s is missing or empty", name));
       found = 1'b0;
@@ -1733,39 +1866,82 @@ module alkalurops_cal_tb;
     note($sformatf("case %s: %0d ring writes, %0d input cycles, %0d output words", name, vec_ring_len, vec_in_len, vec_out_len));
   endtask
 
+  // Reads after a case's stream, once every gate has closed, against the model
+  task automatic case_reads(input string name, input logic [15:0] tapsets_before, output int sweeps);
+    logic [15:0] value;
+    int          base;
+    sweeps = 0;
+    for (int i = 0; i < vec_reg_len; i++)
+      if (vec_reg[i][23:16] == R_SWEEPS) sweeps = int'(vec_reg[i][15:0]);
+    for (int i = 0; i < vec_reg_len; i++) begin
+      burst_wr[i % 32] = 1'b0;
+      burst_addr[i % 32] = vec_reg[i][23:16];
+      burst_data[i % 32] = 16'h0000;
+      if (i % 32 == 31 || i == vec_reg_len - 1) begin
+        base = i - i % 32;
+        ring_burst(i % 32 + 1);
+        for (int k = 0; k <= i % 32; k++) begin
+          if (burst_st[k] != ST_OK)
+            fail($sformatf("case %s: read of %02h answered with status %0d", name, burst_addr[k], burst_st[k]));
+          else if (burst_val[k] !== vec_reg[base + k][15:0])
+            fail($sformatf("case %s: register %02h reads %04h, the model gives %04h", name, burst_addr[k],
+                           burst_val[k], vec_reg[base + k][15:0]));
+        end
+      end
+    end
+    ring_read(R_HOP, value);
+    if (value !== {10'd0, hop_idx}) fail($sformatf("case %s: HOP reads %0d with hop_idx at %0d and every gate closed", name, value, hop_idx));
+    ring_read(R_TAPSETS, value);
+    if (value !== tapsets_before + 16'(sweeps))
+      fail($sformatf("case %s: TAPSETS moved from %0d to %0d over %0d solves", name, tapsets_before, value, sweeps));
+  endtask
+
   task automatic run_case(input string name);
     bit          found;
     bit          exact;
     logic [15:0] count_old;
     logic [15:0] count_new;
+    logic [15:0] value;
     int          waited;
+    int          sweeps;
     load_case(name, found);
     if (!found) return;
     start_up();
     read_tapsets(count_old);
     exact = 1'b1;
+    count_new = count_old;
     for (int i = 0; i < vec_ring_len; i++) begin
       logic [7:0]  addr;
       logic [15:0] data;
       addr = vec_ring[i][23:16];
       data = vec_ring[i][15:0];
+
+      // Zero words keep the estimates at 0, but a sweep counts only the case's own words
+      if (addr == R_CTRL && data[0]) begin
+        cfg_wait();
+        taps_wait(count_old, count_new);
+        model_commit_now();
+        idle = 1'b1;
+        smp_wait(40);
+      end
       ring_write(addr, data);
-      if (addr == R_CTRL && data[1:0] != 2'b00) exact = 1'b0;
+      if (addr == R_CTRL && data[1]) exact = 1'b0;
     end
     cfg_wait();
-    taps_wait(count_old, count_new);
-    model_commit_now();
-
-    // Line 0 of the stimulus goes into a phase group 0 cycle, after idle cycles
+    if (!regs[R_CTRL][0]) begin
+      taps_wait(count_old, count_new);
+      model_commit_now();
+    end
     idle = 1'b1;
     smp_wait(16);
-    #(smp_half / 4.0);
-    while (word_group(cyc + 2) != 0) begin
-      @(negedge cclk);
-      #(smp_half / 4.0);
-    end
+
+    // Line 0 of the stimulus goes in the word CASE_START words after the first one
+    vec_start = first_word + CASE_START;
+    if (cyc + 20 > vec_start) fail($sformatf("case %s: set-up ran past word %0d", name, vec_start));
     vec_ptr = 0;
     vec_seen = 0;
+    hop_fixed = !regs[R_CTRL][0];
+    dwell_min = 0;
     traffic = T_FILE;
     kind = exact ? K_EXACT : K_LOOSE;
     vec_collect = 1'b1;
@@ -1781,6 +1957,34 @@ module alkalurops_cal_tb;
     vec_feed = 1'b0;
     if (vec_seen != vec_out_len) fail($sformatf("case %s: %0d output words, %0d expected", name, vec_seen, vec_out_len));
     else note($sformatf("case %s: %0d output words match", name, vec_seen));
+
+    // Status with every gate closed: estimates, and the solve of any sweep that ended
+    idle = 1'b1;
+    if (regs[R_CTRL][0]) taps_wait(count_new, value);
+    smp_wait(400);
+    case_reads(name, count_new, sweeps);
+
+    // Taps built from the solve, seen exactly on chz_data
+    if (sweeps > 0) begin
+      for (int p = 0; p < 8; p++) begin
+        int dg;
+        int dt;
+        dg = 0;
+        dt = 0;
+        for (int i = 0; i < vec_reg_len; i++) begin
+          if (vec_reg[i][23:16] == R_DG + 8'(p)) dg = s16(vec_reg[i][15:0]);
+          if (vec_reg[i][23:16] == R_DT + 8'(p)) dt = s16(vec_reg[i][15:0]);
+        end
+        model_expect(p, dg, dt);
+      end
+      model_commit_now();
+      traffic = T_RANDOM;
+      kind = K_EXACT;
+      idle = 1'b0;
+      smp_wait(400);
+      idle = 1'b1;
+      smp_wait(20);
+    end
     traffic = T_ZERO;
   endtask
 
@@ -1789,6 +1993,7 @@ module alkalurops_cal_tb;
     run_case("fir_identity");
     run_case("fir_taps");
     run_case("fir_sat");
+    run_case("solve_sweep");
   endtask
 
   // ==========================================================================
@@ -1970,6 +2175,23 @@ module alkalurops_cal_tb;
     ring_read(R_DT + 3, value);
     if (value != 16'd1200) fail($sformatf("DT3 reads %0d, the last write was 1200", s16(value)));
 
+    // CFG_BUSY rises with a write and clears once, with traffic and in idle
+    for (int i = 0; i < 8; i++) begin
+      busy_probe(R_DG_SET + 8'(i), 16'(40 * i), i % 3);
+      cfg_wait();
+      taps_wait_any();
+      smp_wait(3 * i + 1);
+    end
+    idle = 1'b1;
+    smp_wait(100);
+    for (int i = 0; i < 4; i++) begin
+      busy_probe(R_SETTLE, 16'(500 + i), i % 2);
+      cfg_wait();
+      smp_wait(150 + 5 * i);
+    end
+    idle = 1'b0;
+    model_commit_now();
+
     // Back-to-back manual loads, so that transfers keep landing inside tap builds
     start_cycle = cyc;
     for (int round = 0; round < 8; round++) begin
@@ -2033,6 +2255,11 @@ module alkalurops_cal_tb;
     ring_read(R_RSTAT, value);
     if (value[0]) fail("RSTAT shows CONV_READY during the converter reset");
     ring_expect(1'b0, R_CTRL, 16'h0000, ST_ERR_RESET);
+    ring_expect(1'b1, R_ID, 16'h1234, ST_ERR_ADDR);
+    ring_expect(1'b1, R_RSTAT, 16'h0003, ST_ERR_ADDR);
+    ring_expect(1'b0, 8'h0A, 16'h0000, ST_ERR_RESET);
+    ring_expect(1'b1, 8'h50, 16'h0000, ST_ERR_RESET);
+    ring_expect(1'b1, R_SWEEPS, 16'h0001, ST_ERR_RESET);
     ring_expect(1'b1, R_MU, 16'd9, ST_ERR_RESET);
     ring_expect(1'b0, R_HOP, 16'h0000, ST_ERR_RESET);
     ring_expect(1'b1, R_DG_SET + 8'd1, 16'd4321, ST_ERR_RESET);
@@ -2370,7 +2597,9 @@ module alkalurops_cal_tb;
   // Run: shift
   // ==========================================================================
 
+  // A clock start or a mode change leaves the division phase to the next reset
   task automatic switch_mode(input bit shift);
+    judge_clock_from = 1.0e12;
     smp_run = 1'b0;
     ring_run = 1'b0;
     tst_run = 1'b0;
