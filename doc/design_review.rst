@@ -8,7 +8,10 @@ the plan and is listed with its failing case. The findings fall into
 ordinary operation (O1 to O5), limits, errors and mode changes (L1 to L5),
 and budgets (B1 to B5). A second review of the plan, also by reading, found
 five more cases (R1 to R5). Every finding was accepted and fixed in the
-Alkalurops-CAL specification, and no requirement was eased.
+Alkalurops-CAL specification, and no requirement was eased. A reading of the
+first full sign-off pass (run 06) found five more (F1 to F5), the bit-exact
+testbench found one (F6), and the clock plan that F1 changed was reviewed
+again before it was built (C1 to C6).
 
 Severity is high where the fault gives wrong data, a hang or a missed limit
 in normal use, and medium where it gives a wrong result that later sweeps
@@ -199,9 +202,153 @@ The findings, their fixes and the runs that cover them are listed below.
      - Where the window of a sample reaches into a cycle without adc_valid,
        only the centre tap is applied.
      - vectors (values on both sides of a gap)
+   * - R3 (cont.)
+     - As R3, with the two copies in series.
+     - high
+     - As R3.
+     - ring-pair (two instances on one ring: positions 0 and 1 reach only
+       their own copy, position 2 passes both with the count lowered twice,
+       two ring_clk cycles per node)
 
 
-2. Other runs
+2. Findings on the first full pass
+==================================
+
+The first full sign-off pass (run 06) was read for what an SoC integration
+team would meet. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - hop_clk left the block as a 0.5 ns pulse every 4 ns and stopped in
+       idle. After a long SoC wire at SS the pulse can fall below the tone
+       generator's minimum pulse width, and a clock that stops ties the tone
+       generator to the block's idle state.
+     - high
+     - hop_clk is a divide-by-4 register on the always-on branch with a
+       multiplexer for shift, high 2 ns and low 2 ns, rising with clk_q and
+       free-running. hop_idx stays timed 1.8 ns against the pin.
+     - every bench run (hop_idx changes only at a hop_clk rising edge),
+       idle (hop_clk runs in idle), clock report at SS and FF (high and low
+       time at the pin), slack (hop_idx at the pin)
+   * - F2
+     - The floorplan derived the outline from the synthesized area on every
+       run, so any later netlist change moved the die that the SoC plans
+       around.
+     - medium
+     - Die and core are fixed values in the floorplan settings. The floorplan
+       stops above 60% starting utilization, and the floorplan check holds
+       the DEF to the outline and reports the utilization against 54%.
+     - floorplan check (CI and every layout run), die area goal
+   * - F3
+     - Two copies sit in series on one ring, but only one node was simulated.
+     - high
+     - A testbench with two instances on one ring.
+     - ring-pair
+   * - F4
+     - The sign-off target had never run as one command from a clean
+       checkout, so a missing dependency or an unnamed input would go
+       unseen.
+     - medium
+     - The whole sign-off target runs from a fresh clone with an empty build
+       folder, and what it exposed is fixed in the Makefile and the flow.
+     - the release run in runs/
+   * - F5
+     - The DRC deck samples 50 of the die's 247 windows, so most of the die
+       is not checked in one run.
+     - medium
+     - The drc check runs on the final GDS with four more window draws.
+     - drc draws in the release run record
+   * - F6
+     - Found by the bit-exact testbench. When the last estimate update or a
+       tap build ends in idle, clk_q stops while a status snapshot is still
+       in flight, so ring reads with every gate closed return stale EST,
+       CSTAT and TAPSETS values (EST_I0 0x078A against 0x0799).
+     - high
+     - The engine keeps clk_q while a snapshot is in flight or differs from
+       the live status, so the ring's copy is current when the gate closes.
+     - vectors (register reads after each case with every gate closed),
+       idle
+
+
+3. Review of the changed clock plan
+===================================
+
+The clock plan as changed for F1 was reviewed by reading, against the
+requirements, before it was built, and a small timing experiment settled the
+hold figure. Its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With hop_div loading the inverted aon_ph[1], a phase clear at reset
+       release from aon_ph = 2 gives a 1 ns low, a 1 ns high and a rising
+       edge off the clk_q grid.
+     - medium
+     - hop_div loads q_mark or q_mark_d, where q_mark takes the decode of
+       en_q (aon_ph = 3). Every rising edge lies on the clk_q grid, the high
+       time stays 2 ns, and one low time lies between 1 and 4 ns.
+     - reset_conv (hop_clk checked across the release), gate-level runs from
+       random starts
+   * - C2
+     - In zero-delay simulation hop_clk, now from a register, rises after
+       hop_idx changes in the same time step, so a tone generator model takes
+       each index one cycle early.
+     - low
+     - Stated in the interface specification and the integration notes. An
+       index lasts a whole hop, and a simulation check must not count cycles
+       from a hop_clk edge to an index change.
+     - documents only
+   * - C3
+     - The hop_clk pin now lags the clk_q tree by a register, an inverter and
+       a multiplexer, and the two branches share only the root. hop_idx hold
+       at the pin failed by 50 to 85 ps in the experiment.
+     - high
+     - The plan budgets 100 to 130 ps of delay cells on the six hop_idx
+       paths, added by hold repair, and the divider stands beside the pin.
+     - slack (output hold of hop_idx at SS, TT and FF)
+   * - C4
+     - The layout flow loads both corners in one session, and a divided clock
+       then takes the slow latency at the fast corner, so the flow repairs
+       hop_idx hold that sign-off does not see.
+     - low
+     - Accepted. The extra delay costs setup margin only, about 1.9 ns of
+       which remains. Sign-off judges each corner alone.
+     - slack (setup of hop_idx)
+   * - C5
+     - The Liberty model and the SoC constraints described hop_clk as a
+       combinational copy of clk_smp through an inner pin that the abstract
+       lacks.
+     - medium
+     - The functional constraints define hop_clk on the port, from clk_smp
+       with edges 1, 5 and 9. The integration notes give the SoC's
+       definition and the window of hop_idx.
+     - views check (hop_idx arc against hop_clk in every corner)
+   * - C6
+     - The plan named neither the registers nor the unit ports, and said that
+       every flop shifts on tst_clk in a chain.
+     - low
+     - q_mark, q_mark_d, hop_div and u_hop_mux are named in cal_clocks, which
+       takes aon_ph and gives hop_clk. They are clocked by tst_clk in shift
+       but stay out of the chains.
+     - scan shift through all eight chains
+
+
+4. Other runs
 =============
 
 The runs workload (throughput and the activity for power), latency (loop

@@ -30,6 +30,8 @@ module cal_engine
   cfg_t                              cfg;
   logic                              manual_load;
   logic                              sts_ack_q;
+  sts_t                              sts_live;
+  logic                              sts_stale;
 
   logic [PHASES-1:0][15:0]           est_i16;
   logic [PHASES-1:0][15:0]           est_q16;
@@ -352,28 +354,37 @@ module cal_engine
     .q  (sts_ack_q)
   );
 
+  always_comb begin
+    sts_live.cal_running = seq_running;
+    sts_live.solve_busy  = solve_busy;
+    sts_live.tap_busy    = tap_busy;
+    sts_live.sweeps      = sweeps;
+    sts_live.hop         = hop_idx;
+    sts_live.tapsets     = tapsets;
+    for (int p = 0; p < PHASES; p++) begin
+      sts_live.dg[p]    = dg[p][23:8];
+      sts_live.dt[p]    = dt[p][23:8];
+      sts_live.est_i[p] = est_i16[p];
+      sts_live.est_q[p] = est_q16[p];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       sts_req    <= 1'b0;
       sts_bundle <= '0;
     end else if (!sts_req && !sts_ack_q) begin
-      sts_req                <= 1'b1;
-      sts_bundle.cal_running <= seq_running;
-      sts_bundle.solve_busy  <= solve_busy;
-      sts_bundle.tap_busy    <= tap_busy;
-      sts_bundle.sweeps      <= sweeps;
-      sts_bundle.hop         <= hop_idx;
-      sts_bundle.tapsets     <= tapsets;
-      for (int p = 0; p < PHASES; p++) begin
-        sts_bundle.dg[p]    <= dg[p][23:8];
-        sts_bundle.dt[p]    <= dt[p][23:8];
-        sts_bundle.est_i[p] <= est_i16[p];
-        sts_bundle.est_q[p] <= est_q16[p];
-      end
+      sts_req    <= 1'b1;
+      sts_bundle <= sts_live;
     end else if (sts_req && sts_ack_q) begin
       sts_req <= 1'b0;
     end
   end
+
+  // The ring answers reads from its copy of the last snapshot. The engine
+  // keeps its clock while a snapshot is in flight or differs from the live
+  // status, so that the copy is current when the gate closes in idle.
+  assign sts_stale = (sts_bundle != sts_live);
 
   // ==========================================================================
   // Clock request
@@ -384,7 +395,7 @@ module cal_engine
       engine_busy <= 1'b0;
     end else begin
       engine_busy <= seq_busy || solve_busy || manual_busy || manual_load || tap_busy ||
-                     commit_req || cfg_ack;
+                     commit_req || cfg_ack || sts_req || sts_ack_q || sts_stale;
     end
   end
 
