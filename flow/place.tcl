@@ -34,7 +34,7 @@ foreach iterm [$mode_net getITerms] {
 }
 dict for {group iterms} $mode_groups {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $mode_buffer] mode_select_$group]
-  set net [odb::dbNet_create $block mode_select_$group]
+  set net [odb::dbNet_create $block mode_select_${group}_net]
   set sum_x 0
   set sum_y 0
   foreach iterm $iterms {
