@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile  Layout flow from netlist to hand-off views
+# Makefile  Layout flow from netlist to GDS
 # ----------------------------------------------------------------------------
 
 include tools/tools.mk
@@ -36,10 +36,9 @@ cts_INPUTS       = $(COMMON) flow/cts.tcl $(SDC) $(PNR)/place.def
 route_INPUTS     = $(COMMON) flow/route.tcl $(SDC) $(PNR)/cts.def
 eco_INPUTS       = $(COMMON) flow/eco.tcl $(SDC) $(PNR)/route.def
 final_INPUTS     = $(COMMON) flow/finish.tcl flow/merge_gds.py $(SDC) $(PNR)/eco.def
-views_INPUTS     = $(COMMON) flow/views.tcl $(SDC_FUNC) $(SDC_SHIFT) $(PNR)/final.def
 ci_INPUTS        = $(COMMON) flow/place.tcl flow/scan.tcl flow/ci_checks.tcl $(SDC) $(PNR)/pdn.def
 
-STAGES := floorplan pdn place cts route eco final views ci
+STAGES := floorplan pdn place cts route eco final ci
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE
@@ -82,23 +81,6 @@ $(PNR)/final.def: $(PNR)/final.sum
 	$(KLAYOUT_PY) flow/merge_gds.py --def $(PNR)/final.def --out $(PNR)/final.gds \
 	  --platform $(PLATFORM_DIR) 2>&1 | tee -a $(PNR)/logs/finish.log
 
-# Each corner's views are written in a session of its own. The timing models
-# come from the functional constraints without the input driving cell, which
-# the model would otherwise count into every arc.
-$(PNR)/views.done: export PNR_SDC_MODEL = $(PNR)/func_model.sdc
-$(PNR)/views.done: $(PNR)/views.sum
-	@mkdir -p $(PNR)/logs
-	rm -rf $(PNR)/views
-	mkdir -p $(PNR)/views
-	sed '/^[[:space:]]*set_driving_cell/d' $(SDC_FUNC) > $(PNR_SDC_MODEL)
-	! grep -n set_driving_cell $(PNR_SDC_MODEL)
-	PNR_CORNER=slow    $(PNR_RUN) flow/views.tcl 2>&1 | tee $(PNR)/logs/views_slow.log
-	PNR_CORNER=typical $(PNR_RUN) flow/views.tcl 2>&1 | tee $(PNR)/logs/views_typical.log
-	PNR_CORNER=fast    $(PNR_RUN) flow/views.tcl 2>&1 | tee $(PNR)/logs/views_fast.log
-	cp $(PNR)/final.gds $(PNR)/views/$(DESIGN).gds
-	cp $(PNR)/final.v $(PNR)/views/$(DESIGN).v
-	touch $@
-
 # Through global placement only, with its own database names. The stamp
 # stands only when the gate checks and the floorplan check have passed.
 $(PNR)/ci/passed: $(PNR)/ci.sum scripts/check_floorplan.py
@@ -108,14 +90,13 @@ $(PNR)/ci/passed: $(PNR)/ci.sum scripts/check_floorplan.py
 	  --floorplan $(PNR)/floorplan.def --placed $(PNR)/ci/place.def
 	touch $@
 
-.PHONY: floorplan place cts route eco final views picture ci-flow check-floorplan
+.PHONY: floorplan place cts route eco final picture ci-flow check-floorplan
 floorplan: $(PNR)/pdn.def
 place:     $(PNR)/place.def
 cts:       $(PNR)/cts.def
 route:     $(PNR)/route.def
 eco:       $(PNR)/eco.def
 final:     $(PNR)/final.def
-views:     $(PNR)/views.done
 
 ci-flow: $(PNR)/ci/passed
 
@@ -135,3 +116,6 @@ runs/layout.png: $(PICTURE_DEF) flow/picture.tcl
 
 # Continuous integration, sign-off and own checks
 include checks.mk
+
+# Hand-off views and their checks
+include handoff.mk

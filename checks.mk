@@ -50,7 +50,7 @@ equiv-ci: $(PNR)/ci/passed
 # Own checks
 # ============================================================================
 
-.PHONY: four-state scan-shift clock-report power-ratio slvt-share check-views own-checks
+.PHONY: four-state scan-shift clock-report power-ratio slvt-share own-checks
 
 four-state:
 	scripts/four_state.sh
@@ -75,12 +75,7 @@ power-ratio: $(PNR)/final.def
 slvt-share: $(PNR)/final.def
 	$(PYTHON) scripts/slvt_share.py --def $(PNR)/final.def
 
-check-views: $(PNR)/views.done
-	$(PYTHON) scripts/check_views.py --views $(PNR)/views --def $(PNR)/final.def \
-	  --netlist $(PNR)/final.v --gds $(PNR)/final.gds --sdc-func $(SDC_FUNC) \
-	  --sdc-shift $(SDC_SHIFT) --model-sdc $(PNR)/func_model.sdc
-
-own-checks: four-state scan-shift clock-report power-ratio slvt-share check-views
+own-checks: four-state scan-shift clock-report power-ratio slvt-share
 
 # ============================================================================
 # Own checks on their bad inputs
@@ -117,11 +112,17 @@ own-faults:
 # the own testbenches and checks that need no layout. The function checks and
 # the flow are independent, so CI runs them side by side (make -j).
 .PHONY: ci
-ci: model-test function ci-flow equiv-ci early four-state ring-pair own-faults
+ci: model-test function ci-flow equiv-ci early four-state ring-pair own-faults handoff-faults
 
-# Sign-off: every level from a clean checkout to GDS and views, the sign-off
-# command in full, then the own checks on the same layout.
+# Sign-off: every level from a clean checkout to GDS, the sign-off command in
+# full at the release bars, the own checks on the same layout and its
+# parasitics, then the hand-off folder and its check. The run renews the
+# figures in runs/signoff.csv, which a release commits.
+SIGNOFF_FLAGS ?= --release --record
+
 .PHONY: signoff
-signoff: final views picture
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(DESIGN)
+signoff: final picture
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
 	$(MAKE) own-checks
+	$(MAKE) handoff
+	$(MAKE) check-handoff

@@ -102,18 +102,50 @@ route the converter and the channelizer without crossing lanes.
 6. Hand-off views
 =================
 
-The Makefile builds the views that the SoC integration takes, listed below.
+``make handoff`` builds the views that the SoC integration takes into one
+folder, build/handoff, from the routed database. They are listed below.
 
 =====================  ================================================================
 View                   Content
 =====================  ================================================================
-GDS                    the routed layout with fill
-LEF                    abstract with pins, obstructions and the M9 supply straps
-Liberty                one timing model per corner, each from a separate timer run
+GDS                    the routed layout with filler and decap cells, the memories as
+                       empty cells
+LEF                    abstract with pins, obstructions and the M9 supply straps, sized
+                       to the die outline
+Liberty                one timing model each for SS, TT and FF, each from its own timer
+                       session, mode func
 netlist                the routed Verilog netlist
-SPEF                   parasitics of the routed layout
-SDC                    constraints for mode func and for mode shift
+SPEF                   parasitics of the routed layout, one file per corner
+SDC                    constraints for mode func and mode shift, with plain numbers
+note                   the hand-off note, with the figures of the release run
+MANIFEST               every file with its SHA-256 and the commit that built it
 =====================  ================================================================
 
-The die outline is fixed at RTL freeze and is given in the Alkalurops-CAL
-specification.
+The kit gives the three memory types no layout, so the GDS holds them as
+empty cells, and the SoC must place the memory vendor's layout in them. The
+ASAP7 platform has no metal density-fill rules, so the GDS carries no metal
+fill. The SPEF files of the three corners hold the same resistance and
+capacitance, because the kit has one set of extraction rules.
+
+The timing models launch hop_idx from clk_smp and carry hop_clk as clk_smp
+through the block's clock tree, because the model writer keeps neither the
+divider nor the clk_q gate. The SoC constraints must therefore state hop_clk
+on the instance pin and move the launch of hop_idx to the clk_q edge, as
+below. The source must be the clock's own port at the top, since a generated
+clock whose source is the model's clk_smp pin stops the timer.
+
+::
+
+    create_generated_clock -name hop_clk -source [get_ports CLK_SMP_SOURCE] -edges {1 5 9} \
+      [get_pins INST/hop_clk]
+    set_multicycle_path -setup -start 4 -from [get_clocks clk_smp] \
+      -through [get_pins {INST/hop_idx[*]}] -to [get_clocks hop_clk]
+    set_multicycle_path -hold -start 3 -from [get_clocks clk_smp] \
+      -through [get_pins {INST/hop_idx[*]}] -to [get_clocks hop_clk]
+
+The delay arcs of the models carry no derate, while their setup and hold
+arcs include the block's 5%. The SoC must apply its own 5% cell and net
+derates to the instance and add none to its setup and hold times. The views
+check (``make check-handoff``) holds the folder to the layout, and the
+hand-off note gives the largest difference between each model and the flat
+block's timing of the same ports.

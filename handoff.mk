@@ -1,0 +1,110 @@
+# ----------------------------------------------------------------------------
+# handoff.mk  Hand-off views from the routed database
+# ----------------------------------------------------------------------------
+
+HANDOFF            ?= build/handoff
+HANDOFF_WORK       ?= $(HANDOFF).work
+HANDOFF_CORNERS    ?= SS TT FF
+HANDOFF_SDC_CORNER ?= SS
+HANDOFF_NOTE       ?= doc/handoff_note.rst
+STA                ?= sta
+
+HANDOFF_DATABASE = $(PNR)/final.odb $(PNR)/final.v $(PNR)/final.gds
+HANDOFF_LOAD     = flow/settings.tcl flow/handoff_load.tcl
+HANDOFF_MODELS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
+HANDOFF_SPEFS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
+HANDOFF_VIEWS    = $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v .func.sdc .shift.sdc) \
+                   $(HANDOFF_MODELS) $(HANDOFF_SPEFS)
+HANDOFF_FILES    = $(HANDOFF_VIEWS) $(HANDOFF)/handoff_note.rst $(HANDOFF)/model_check.rpt
+
+HANDOFF_ENV = PNR_HANDOFF=$(HANDOFF)
+
+.PHONY: handoff check-handoff handoff-faults
+handoff: $(HANDOFF)/MANIFEST
+
+# ---------------------------------------------------------------- Database ---
+# A missing database is built by the flow. One that exists is taken as it
+# stands, so that the views can also come from a copy of a routed run. Run
+# make final first where the layout may be out of date.
+$(HANDOFF_DATABASE) &:
+	$(MAKE) final
+
+# ---------------------------------------------------------- Layout copies ---
+$(HANDOFF)/$(DESIGN).gds: $(PNR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).v: $(PNR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# ---------------------------------------------------------------- Abstract ---
+$(HANDOFF)/$(DESIGN).lef: $(PNR)/final.odb flow/settings.tcl flow/handoff_abstract.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	$(HANDOFF_ENV) $(PNR_RUN) flow/handoff_abstract.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/abstract.log
+
+# ------------------------------------------------ Timing models and SPEF ---
+# The models are written from the functional constraints without the input
+# driving cell, which the model would otherwise count into every arc.
+$(HANDOFF_WORK)/func_model.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	! grep -n set_driving_cell $@
+
+# Each corner in a session of its own
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(PNR)/final.odb $(HANDOFF_WORK)/func_model.sdc \
+                                                        $(HANDOFF_LOAD) flow/handoff_model.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	$(HANDOFF_ENV) PNR_CORNER=$* PNR_SDC_MODEL=$(HANDOFF_WORK)/func_model.sdc \
+	  $(PNR_RUN) flow/handoff_model.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/model_$*.log
+
+# ------------------------------------------------------------- Constraints ---
+# Each mode in a session of its own, on the parasitics of the corner whose
+# clock arrivals the port budgets count from
+define handoff_sdc
+	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	$(HANDOFF_ENV) PNR_CORNER=$(HANDOFF_SDC_CORNER) PNR_MODE=$(1) PNR_SDC_MODE=$(2) \
+	  $(PNR_RUN) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/sdc_$(1).log
+endef
+
+HANDOFF_SDC_INPUTS = $(PNR)/final.odb $(HANDOFF)/$(DESIGN)_$(HANDOFF_SDC_CORNER).spef \
+                     $(HANDOFF_LOAD) flow/handoff_sdc.tcl
+
+$(HANDOFF)/$(DESIGN).func.sdc: $(SDC_FUNC) $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,func,$(SDC_FUNC))
+
+$(HANDOFF)/$(DESIGN).shift.sdc: $(SDC_SHIFT) $(HANDOFF_SDC_INPUTS)
+	$(call handoff_sdc,shift,$(SDC_SHIFT))
+
+# ---------------------------------------------------- Note and model check ---
+# The integration note is written by hand, and the hand-off stops without it
+$(HANDOFF)/handoff_note.rst: FORCE
+	@mkdir -p $(@D)
+	@test -f $(HANDOFF_NOTE) || { echo "$(HANDOFF_NOTE) is missing, and the hand-off needs it"; exit 1; }
+	@cmp -s $(HANDOFF_NOTE) $@ || cp $(HANDOFF_NOTE) $@
+
+$(HANDOFF)/model_check.rpt: $(HANDOFF_MODELS) $(HANDOFF_SPEFS) $(HANDOFF)/$(DESIGN).v \
+                            scripts/check_handoff.py scripts/handoff_timing.tcl
+	$(PYTHON) scripts/check_handoff.py compare --handoff $(HANDOFF) --corners $(HANDOFF_CORNERS) \
+	  --platform $(PLATFORM_DIR) --sta $(STA) --threads $(TOOL_THREADS) \
+	  --work $(HANDOFF_WORK)/compare --out $@
+
+# ---------------------------------------------------------------- Manifest ---
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/check_handoff.py
+	$(PYTHON) scripts/check_handoff.py manifest --handoff $(HANDOFF) --database $(PNR) \
+	  $(notdir $(HANDOFF_FILES)) > $@.new
+	mv $@.new $@
+
+# ------------------------------------------------------------------ Checks ---
+# The folder is checked as it stands, so that a copy can be checked too
+check-handoff:
+	$(PYTHON) scripts/check_handoff.py check --handoff $(HANDOFF) --corners $(HANDOFF_CORNERS) \
+	  --platform $(PLATFORM_DIR) --sta $(STA) --def $(PNR)/final.def \
+	  --sdc-func $(SDC_FUNC) --sdc-shift $(SDC_SHIFT)
+
+# The check must fail on a model whose hop_idx has lost its arcs, and for
+# that reason. It needs no layout, so it can run with the other bad inputs.
+handoff-faults:
+	@mkdir -p $(FAULTS_DIR)
+	@$(call expect_fail,$(PYTHON) scripts/check_handoff.py liberty tests/cases/bad_model.lib \
+	  --ports rtl/$(DESIGN).sv --sta $(STA),handoff_model,hop_idx\[3\] has no rising_edge arc from clk_smp)
