@@ -116,9 +116,9 @@ ci: model-test function ci-flow equiv-ci early four-state ring-pair own-faults h
 
 # Sign-off: every level from a clean checkout to GDS, the sign-off command in
 # full at the release bars, the own checks on the same layout and its
-# parasitics, then the hand-off folder and its check. The run renews the
-# figures in runs/signoff.csv, which a release commits.
-SIGNOFF_FLAGS ?= --release --record
+# parasitics, then the hand-off folder and its check. A release compares its
+# figures with runs/signoff.csv, which a run of its own writes (--record).
+SIGNOFF_FLAGS ?= --release
 
 .PHONY: signoff
 signoff: final picture
