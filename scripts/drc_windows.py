@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# drc_windows.py  Die windows covered by several DRC draws
+# ----------------------------------------------------------------------------
+
+import argparse
+import glob
+import math
+import os
+import sys
+
+import klayout.db as db
+
+WINDOW_UM = 10.0
+VIA_LAYERS = [(21, 0), (18, 0)]
+
+
+def die_size(def_file):
+    units = 1000.0
+    for line in open(def_file):
+        words = line.split()
+        if words[:1] == ["UNITS"]:
+            units = float(words[3])
+        elif words[:1] == ["DIEAREA"]:
+            numbers = [float(word) / units for word in words if word.lstrip("-").isdigit()]
+            return numbers[2] - numbers[0], numbers[3] - numbers[1]
+    raise SystemExit("no DIEAREA in %s" % def_file)
+
+
+# The window that a cut file stands for, from the middle of its vias
+def window_of(path, width, height):
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    for layer, datatype in VIA_LAYERS:
+        index = layout.find_layer(layer, datatype)
+        if index is None:
+            continue
+        region = db.Region(top.begin_shapes_rec(index))
+        if region.count():
+            box = region.bbox().to_dtype(layout.dbu)
+            columns = math.ceil(width / WINDOW_UM)
+            rows = math.ceil(height / WINDOW_UM)
+            column = min(int(box.center().x / (width / columns)), columns - 1)
+            row = min(int(box.center().y / (height / rows)), rows - 1)
+            return column, row
+    raise SystemExit("no vias in %s" % path)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Count the die windows that DRC runs covered")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("runs", nargs="+", help="output folders of sign-off runs with a drc check")
+    args = parser.parse_args()
+
+    width, height = die_size(args.def_file)
+    total = math.ceil(width / WINDOW_UM) * math.ceil(height / WINDOW_UM)
+    covered = set()
+    for run in args.runs:
+        files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
+        if not files:
+            print("drc_windows %s: no window files" % run)
+            return 1
+        windows = {window_of(path, width, height) for path in files}
+        covered |= windows
+        print("drc_windows %-40s %3d windows" % (run, len(windows)))
+    print("drc_windows covered %d of %d, unchecked %d" % (len(covered), total, total - len(covered)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
