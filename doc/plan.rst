@@ -742,8 +742,14 @@ finding or a failing test). At freeze the synthesized netlist holds 55,200
 cells in 11,285 um2, of which the 12 macros take 3,767 um2. The floorplan
 counts every flop at the size of its scan twin and sizes the core for 54%
 starting utilization at 1.5:1. This gives a core of 183.98 x 122.58 um and a
-die of 185.06 x 123.66 um. The outline follows from the synthesis area by
-this rule in every run, so a change of the RTL moves it.
+die of 185.06 x 123.66 um, which are fixed values of the floorplan settings
+from freeze on. A later netlist changes the starting utilization, not the
+outline, and the floorplan stops above 60%.
+
+Two changes followed the freeze, each for a review finding: the forwarded
+hop clock (F1, three registers and a multiplexer) and the status copy's
+clock request (F6, a comparison of the snapshot with the live status). The
+netlist then holds 56,184 cells, and the starting utilization is 54.47%.
 
 
 9. Floorplan

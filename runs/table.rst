@@ -19,4 +19,8 @@ cell area without taps and fill.
    04   fdea4c9  sign-off        +45.3       0    +8.8       0         0    8,899       r04_grid_and_shift_hold
    05   e80ec0b  sign-off        +65.9       0    +9.1       0         0    8,992       r05_first_signoff
    06   024deb4  sign-off        +29.5       0    +7.4       0         0    9,016       r06_signoff_open
+   07   25263c7  sign-off, part  +49.6       0    +3.3       0         0    8,943       r07_forwarded_clock
+   07   03463a8  sign-off, part  +51.5       0    +9.0       0         n/a  n/a         r07_forwarded_clock
+   08   99013eb  sign-off        +45.1       0    +8.9       0         0    9,038       r08_signoff
+   09   9f9d9f1  release         +45.1       0    +8.9       0         0    9,038       r09_release
    ===  =======  ==============  ==========  ===  =========  ========  ===  ==========  =======================
