@@ -259,13 +259,13 @@ team would meet. Its findings are listed below.
      - medium
      - The whole sign-off target runs from a fresh clone with an empty build
        folder, and what it exposed is fixed in the Makefile and the flow.
-     - the release run in runs/
+     - run 09, make signoff from a clean checkout (runs/r09_release.rst)
    * - F5
      - The DRC deck samples 50 of the die's 247 windows, so most of the die
        is not checked in one run.
      - medium
      - The drc check runs on the final GDS with four more window draws.
-     - drc draws in the release run record
+     - four more drc draws on the final GDS in run 09
    * - F6
      - Found by the bit-exact testbench. When the last estimate update or a
        tap build ends in idle, clk_q stops while a status snapshot is still
