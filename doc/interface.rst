@@ -212,12 +212,13 @@ The status of a claimed request is decided in the following order:
 ============
 
 Registers are 16 bits wide, and bits above a field read as 0. A write to CTRL
-keeps bits [1:0] only. The clamps of MU, LOOP_SHIFT and HOP_COUNT apply to
-the whole 16-bit value written, so 0xFFFF written to MU gives 12.
-Configuration registers (RW) live in the ring domain and are copied to the
-converter domains by the transfer of section 6. Status registers (RO) are
-read from the last status snapshot that the ring has captured. The register
-map is listed below.
+keeps bits [1:0] only, and a write to CLIP_CLR keeps bit 0 only. The clamps
+of MU, LOOP_SHIFT and HOP_COUNT apply to the whole 16-bit value written, so
+0xFFFF written to MU gives 12. Configuration registers (RW, and the request
+register CLIP_CLR) live in the ring domain and are copied to the converter
+domains by the transfer of section 6. Status registers (RO) are read from
+the last status snapshot that the ring has captured. The register map is
+listed below.
 
 ==========  ===========  ======  ======  ==================================================================
 Address     Name         Access  Reset   Bits and meaning
@@ -232,12 +233,14 @@ Address     Name         Access  Reset   Bits and meaning
 0x07        WINDOW       RW      4096    valid words per window, 0 acts as 1
 0x08        HOP_BASE     RW      29491   phase increment of hop 0 (1.8 GHz)
 0x09        HOP_STEP     RW      47      phase increment step per hop
+0x0A        CLIP_CLR     W       0       [0] CLEAR, 1 requests a clear of CLIP, reads 0 (release 1.1)
 0x10-0x17   DG_SET0..7   RW      0       manual gain correction, signed, LSB 2^-16
 0x18-0x1F   DT_SET0..7   RW      0       manual timing correction, signed, LSB 2^-16 sample
 0x20        CSTAT        RO      0       [0] CAL_RUNNING, [1] SOLVE_BUSY, [2] TAP_BUSY
 0x21        SWEEPS       RO      0       solves that updated the integrators, wraps
 0x22        HOP          RO      0       [5:0] current hop index
 0x23        TAPSETS      RO      0       tap sets committed for all eight phases, wraps
+0x24        CLIP         RO      0       [7:0] clip flag of each phase (release 1.1)
 0x30-0x37   DG0..7       RO      0       gain integrator dg_p[23:8], signed, LSB 2^-16
 0x38-0x3F   DT0..7       RO      0       timing integrator dt_p[23:8], signed, LSB 2^-16 sample
 0x40-0x47   EST_I0..7    RO      0       estimate I_p[23:8], signed, LSB 1/16 code
@@ -267,6 +270,55 @@ after either reset ends therefore returns either those values or a newer
 snapshot. When every clock gate has closed, the status copy equals the status
 of the engine, because the engine holds its clock on until a snapshot taken
 after its last status change has been captured.
+
+5.1 Clip flags
+--------------
+
+CLIP and CLIP_CLR are new in release 1.1. In release 1.0 both addresses are
+unmapped and answer ERR_ADDR.
+
+Bit p of CLIP is set when a valid word carries a sample of phase p that was
+saturated on its way to chz_data. The datapath saturates a sample at two
+points, and both count:
+
+- the filter output, where the rounded tap sum lies outside -2048 to 2047
+  and y is clamped to that range,
+- the residual, where y - T lies outside -2048 to 2047 and e is clamped, but
+  only for a word that leaves with SUB_EN = 1, since with SUB_EN = 0 the
+  residual does not reach chz_data.
+
+Lane j of a word whose group bit is g carries phase 4g + j (section 3.1), so
+a saturated sample in lane j sets bit 4g + j alone. A cycle without adc_valid
+sets nothing. A flag stays set until a clear takes effect or rst_n is
+asserted. Bits [15:8] of CLIP read 0.
+
+A write to CLIP_CLR with bit 0 set requests a clear. Like any configuration
+write it starts a transfer (section 6), and the clear is carried by the first
+transfer that starts after the write. Requests made before that transfer
+starts give one clear. CLIP_CLR reads as 0, and the response to a write
+carries bit 0 of the value written. A write with bit 0 at 0 starts a transfer
+and requests nothing.
+
+The clear takes effect at word W, the first word that leaves on chz_data with
+the SUB_EN value captured by the transfer that carries the clear. Clips of
+words before W are cleared. Clips of word W and of every later word are
+kept, so a clip after the clear takes effect is never lost, and a clip in
+word W itself is in CLIP after the clear.
+
+CLIP is read from the status snapshot like the other status registers. While
+rst_n and ring_rst_n are high and clk_smp runs, a read whose header arrives 32
+ring_clk cycles or more after a word left chz_data shows that word's clips,
+and a read that late after word W shows the clear. The engine keeps clk_q
+running until the status copy holds the current flags, so CLIP stays current
+while every clock gate is closed.
+
+rst_n clears the flags. ring_rst_n alone leaves them unchanged, drops a clear
+requested by a write whose transfer has not started, and clears the ring's
+status copy. The first read of CLIP that is answered OK after rst_n ends
+therefore returns 0 or the flags of words accepted after the release. The
+first read accepted after ring_rst_n ends returns 0 or the current flags, and
+reads from 32 ring_clk cycles after the ring reset ends return the current
+flags.
 
 
 6. Configuration and status transfer
@@ -304,6 +356,7 @@ MU                             at the next clk_h edge after the capture
 SUB_EN                         at the next clk_smp edge after the capture
 CAL_EN                         at the capture (section 7)
 DG_SET, DT_SET                 at each capture while CAL_EN is 0
+CLIP_CLR                       at word W, the first word that leaves with the captured SUB_EN
 =============================  ==========================================================
 
 The status snapshot returns the other way while clk_q runs. The engine loads
@@ -373,6 +426,26 @@ has a defined outcome, or its order is free and both requests complete.
    * - Converter reset during a transfer
      - The engine drops its acknowledge. The ring completes the handshake when
        the converter domains leave reset and then sends every register again.
+   * - Clip in the word at which a clear takes effect
+     - The clip is kept. The clear removes the clips of words before word W
+       (section 5.1), and CLIP holds the clips of W and later words.
+   * - Several clear requests before one transfer
+     - One clear, carried by the first transfer that starts after the
+       first request. A request made during a running transfer is carried
+       by the transfer that follows it.
+   * - Clear requested while the converter domains are in reset
+     - ERR_RESET, and the write is discarded, so no clear is requested. The
+       reset has cleared the flags.
+   * - Converter reset during a transfer that carries a clear
+     - The reset clears the flags. When the converter domains leave reset the
+       engine captures the same bundle to complete the handshake, so the
+       clear takes effect once more, at the first word that leaves with the
+       SUB_EN of that capture. Clips of the words accepted before that word
+       are lost.
+   * - Ring reset during a transfer that carries a clear
+     - The clear takes effect if the engine captured the bundle before the
+       request fell, and is dropped otherwise. The flags are not changed by
+       the ring reset.
    * - Ring reset during a transfer
      - The ring drops its request, and the engine drops its acknowledge.
        Whatever the engine had captured stays in force until the ring, after

@@ -288,6 +288,51 @@ The loop latency is at most 10 cycles against the limit of 14, a margin of 4.
 The testbench measures it at the ports, from a change of chz_data caused by
 an input step to the first later change caused by the estimate update.
 
+2.4 Clip flags
+--------------
+
+Release 1.1 adds the clip flags of the interface specification (CLIP and
+CLIP_CLR, section 5.1 there). They are added to the routed database of
+release 1.0 as an ECO, so they use only registers and gates beside the logic
+that they tap, and no port, clock, crossing scheme or latency changes. The
+edges below extend the table of section 2.2.
+
+====  ==============  ============================================================================
+Edge  Register        Content
+====  ==============  ============================================================================
+E6    C (dp)          filter clip bit per lane, set where y was clamped by sat12
+E7    O (dp)          lane clip bit: C valid and (filter clip bit, or SUB_EN copy and e clamped)
+E8    CLIP (dp)       bit 4g + j set by lane j's clip bit, g the group bit of the word
+====  ==============  ============================================================================
+
+The SUB_EN copy in the lane clip bit is the one that selects chz_data at E7,
+so a residual clip counts exactly when the residual leaves the block. The
+eight flags live in the clk_smp datapath domain and reset with it.
+
+A clear reaches the flags through the configuration transfer. The ring keeps
+a clear request bit, set by a write of 1 to CLIP_CLR and loaded into the
+configuration bundle, and cleared, at the start of a transfer. When the
+engine captures a bundle whose request bit is set, on clk_q edge Q, it sets a
+clear pulse register for one clk_q cycle. The datapath takes that register
+into a flop on every clk_smp edge and forms a one-edge clear from its rising
+edge, registered, so the clear acts on the flags at edge Q+3. The SUB_EN copy
+loads at Q+1 and is first used by the word loaded into O at Q+2, whose clip
+bits reach the flags at Q+3. At that edge the flags are cleared and that
+word's bits are set together, which makes word W of the interface
+specification exactly the first word with the new SUB_EN.
+
+The engine copies the flags into a clk_q register on every edge and puts the
+copy into the status bundle. A difference between the bundle and the live
+status keeps clk_q running (section 7), and the flags count in it, so the
+ring's copy is current when the gates close. Every new crossing is a plain
+register-to-register path between clk_smp and clk_q, timed as a single cycle
+of clk_smp like the crossings of section 5.3.
+
+The new registers are the filter clip bits (4), the lane clip bits (4), the
+flags (8), the clear flops in the datapath (3), the engine's flag copy (8),
+clear pulse and bundle bit (2), the status bundle and the ring's status copy
+(8 each) and the ring's request bit and bundle bit (2), 47 in all.
+
 
 3. Arithmetic
 =============
