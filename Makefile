@@ -119,3 +119,6 @@ include checks.mk
 
 # Hand-off views and their checks
 include handoff.mk
+
+# ECO 1 on the release 1.0 database
+include eco1.mk
