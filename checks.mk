@@ -50,32 +50,46 @@ equiv-ci: $(PNR)/ci/passed
 # Own checks
 # ============================================================================
 
-.PHONY: four-state scan-shift clock-report power-ratio slvt-share own-checks
+.PHONY: four-state scan-shift clock-report power-ratio slvt-share layout-check own-checks
+
+# The checks judge release 1.0's layout unless these name another one. An
+# empty OWN_LAYOUT leaves the layout as it stands instead of rebuilding it.
+OWN_PNR        ?= $(PNR)
+OWN_PARASITICS ?= $(PARASITICS)
+OWN_SOURCES    ?= .
+OWN_BUILD      ?= build
+OWN_LAYOUT     ?= $(OWN_PNR)/final.def
 
 four-state:
-	scripts/four_state.sh
+	FOUR_STATE_SOURCES=$(OWN_SOURCES) FOUR_STATE_BUILD=$(OWN_BUILD)/four_state scripts/four_state.sh
 
-scan-shift: $(PNR)/final.def
-	$(PYTHON) scripts/scan_shift.py --netlist $(PNR)/final.v --build build/scan_shift \
+scan-shift: $(OWN_LAYOUT)
+	$(PYTHON) scripts/scan_shift.py --netlist $(OWN_PNR)/final.v --build $(OWN_BUILD)/scan_shift \
 	  $(foreach model,$(wildcard macros/*.sv),--model $(model))
 
 # Insertion and skew are judged at SS; hop_clk's waveform at SS and FF
-clock-report: $(PNR)/final.def
+clock-report: $(OWN_LAYOUT)
+	@mkdir -p $(OWN_PNR)/reports
 	for corner in SS FF; do \
-	  CLOCK_DEF=$(PNR)/final.def CLOCK_SPEF=$(PARASITICS)/$$corner.spef CLOCK_SDC=$(SDC_FUNC) \
+	  CLOCK_DEF=$(OWN_PNR)/final.def CLOCK_SPEF=$(OWN_PARASITICS)/$$corner.spef CLOCK_SDC=$(SDC_FUNC) \
 	    CLOCK_CORNER=$$corner openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl \
-	    | tee $(PNR)/reports/clock_$$corner.rpt || exit 1; \
+	    | tee $(OWN_PNR)/reports/clock_$$corner.rpt || exit 1; \
 	done
 
-power-ratio: $(PNR)/final.def
-	POWER_NETLIST=$(PNR)/final.v POWER_DEF=$(PNR)/final.def \
-	  POWER_SPEF_SS=$(PARASITICS)/SS.spef POWER_SPEF_TT=$(PARASITICS)/TT.spef \
-	  scripts/power_ratio.sh
+power-ratio: $(OWN_LAYOUT)
+	POWER_NETLIST=$(OWN_PNR)/final.v POWER_DEF=$(OWN_PNR)/final.def POWER_SOURCES=$(OWN_SOURCES) \
+	  POWER_BUILD=$(OWN_BUILD)/power POWER_SPEF_SS=$(OWN_PARASITICS)/SS.spef \
+	  POWER_SPEF_TT=$(OWN_PARASITICS)/TT.spef scripts/power_ratio.sh
 
-slvt-share: $(PNR)/final.def
-	$(PYTHON) scripts/slvt_share.py --def $(PNR)/final.def
+slvt-share: $(OWN_LAYOUT)
+	$(PYTHON) scripts/slvt_share.py --def $(OWN_PNR)/final.def
 
-own-checks: four-state scan-shift clock-report power-ratio slvt-share
+# Outline, macros, taps, pins, chains and routing layers of the final layout
+layout-check: $(OWN_LAYOUT)
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(PNR)/floorplan.def \
+	  --placed $(OWN_PNR)/final.def --routed $(OWN_PNR)/final.def
+
+own-checks: four-state scan-shift clock-report power-ratio slvt-share layout-check
 
 # ============================================================================
 # Own checks on their bad inputs

@@ -10,6 +10,7 @@ BUILD=${FOUR_STATE_BUILD:-$ROOT/build/four_state}
 NETLIST=${FOUR_STATE_NETLIST:-}
 SEEDS=${FOUR_STATE_SEEDS:-1 2}
 CYCLES=${FOUR_STATE_CYCLES:-4000}
+SOURCES=${FOUR_STATE_SOURCES:-.}
 PYTHON=${PYTHON:-python3}
 
 fail() {
@@ -24,7 +25,7 @@ mkdir -p "$BUILD" || fail "cannot make $BUILD"
 # RTL with the testbench's cell and memory models, or a netlist with the
 # kit's cell models in place of the RTL
 if [ -z "$NETLIST" ]; then
-  design=$(cd "$ROOT" && "$PYTHON" -c '
+  design=$(cd "$ROOT/$SOURCES" && "$PYTHON" -c '
 import json
 design = json.load(open("design.json"))
 bench = design["bench"]
@@ -32,17 +33,17 @@ for name in design["files"] + bench["files"]:
     if not name.endswith(bench["top"] + ".sv"):
         print(name)
 ') || fail "design.json unreadable"
-  files=$(for name in $design; do echo "$ROOT/$name"; done)
+  files=$(for name in $design; do echo "$ROOT/$SOURCES/$name"; done)
   label=rtl
   flags=
 else
   [ -f "$NETLIST" ] || fail "no netlist $NETLIST"
   cells=$("$PYTHON" "$ROOT/scripts/cell_models.py" "$BUILD/cells") || fail "no cell models"
-  files=$(echo "$(realpath "$NETLIST")"; echo "$cells"; ls "$ROOT"/macros/*.sv)
+  files=$(echo "$(realpath "$NETLIST")"; echo "$cells"; ls "$ROOT/$SOURCES"/macros/*.sv)
   label=netlist
   flags=${SIM_NETLIST_FLAGS:-}
 fi
-printf '%s\n' $files "$ROOT/tb/four_state_tb.sv" > "$BUILD/$label.f"
+printf '%s\n' $files "$ROOT/$SOURCES/tb/four_state_tb.sv" > "$BUILD/$label.f"
 
 # ----------------------------------------------------------------- Runs ---
 # Each seed runs once with valid low and once with random valid

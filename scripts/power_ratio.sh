@@ -15,6 +15,7 @@ PARASITICS=${PARASITICS:-build/signoff/alkalurops_cal/parasitics}
 SPEF_SS=${POWER_SPEF_SS:-$PARASITICS/SS.spef}
 SPEF_TT=${POWER_SPEF_TT:-$PARASITICS/TT.spef}
 SEED=${POWER_SEED:-1}
+SOURCES=${POWER_SOURCES:-.}
 OPENROAD=${OPENROAD:-openroad}
 PYTHON=${PYTHON:-python3}
 CORNERS="SS TT"
@@ -56,14 +57,15 @@ DEF=$BUILD/final.def
 # test compile the same text.
 bench=$("$PYTHON" -c '
 import json
-bench = json.load(open("design.json"))["bench"]
+import sys
+bench = json.load(open(sys.argv[1] + "/design.json"))["bench"]
 for name in bench["files"]:
     if not name.startswith("tb/cells/"):
         print(name)
-') || fail "design.json unreadable"
+' "$SOURCES") || fail "design.json unreadable"
 sources=""
 for name in rtl/cal_pkg.sv $bench tb/power_window.sv; do
-  mkdir -p "$BUILD/source/$(dirname "$name")" && cp "$name" "$BUILD/source/$name" || fail "cannot copy $name"
+  mkdir -p "$BUILD/source/$(dirname "$name")" && cp "$SOURCES/$name" "$BUILD/source/$name" || fail "cannot copy $name"
   sources="$sources $BUILD/source/$name"
 done
 cells=$("$PYTHON" scripts/cell_models.py "$BUILD/cells") || fail "no cell models"
