@@ -10,10 +10,14 @@ PARASITICS     ?= $(SIGNOFF_OUT)/$(DESIGN)/parasitics
 # Reference model
 # ============================================================================
 
-.PHONY: model-test
+.PHONY: model-test eco1-model-test
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
 	$(PYTHON) model/gen_cases.py --check
+
+eco1-model-test: eco1-src
+	cd $(ECO1_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
+	cd $(ECO1_SRC) && $(PYTHON) model/gen_cases.py --check
 
 # ============================================================================
 # Function: lock, design, testbench, coverage and mutants on the RTL
@@ -25,6 +29,13 @@ FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
+# ECO 1: the same checks on the patched copy of the sources
+ECO1_CONFIG ?= signoff/$(DESIGN)_eco1.toml
+
+.PHONY: eco1-function
+eco1-function: eco1-src
+	signoff run $(ECO1_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/eco1_function
+
 # ============================================================================
 # Two copies in series on one ring
 # ============================================================================
@@ -32,6 +43,10 @@ function:
 .PHONY: ring-pair
 ring-pair:
 	$(SIM_RUN) -f tb/ring_pair.f --top ring_pair_tb --seed 1
+
+.PHONY: eco1-ring-pair
+eco1-ring-pair: eco1-src
+	$(SIM_RUN) -f $(ECO1_SRC)/tb/ring_pair.f --top ring_pair_tb --seed 1
 
 # ============================================================================
 # Early constraints check on the placed design of the CI flow
@@ -126,7 +141,8 @@ own-faults:
 # the own testbenches and checks that need no layout. The function checks and
 # the flow are independent, so CI runs them side by side (make -j).
 .PHONY: ci
-ci: model-test function ci-flow equiv-ci early four-state ring-pair own-faults handoff-faults
+ci: model-test function ci-flow equiv-ci early four-state ring-pair own-faults handoff-faults \
+    eco1-model-test eco1-function eco1-ring-pair
 
 # Sign-off: every level from a clean checkout to GDS, the sign-off command in
 # full at the release bars, the own checks on the same layout and its
