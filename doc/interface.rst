@@ -299,26 +299,36 @@ starts give one clear. CLIP_CLR reads as 0, and the response to a write
 carries bit 0 of the value written. A write with bit 0 at 0 starts a transfer
 and requests nothing.
 
-The clear takes effect at word W, the first word that leaves on chz_data with
-the SUB_EN value captured by the transfer that carries the clear. Clips of
-words before W are cleared. Clips of word W and of every later word are
-kept, so a clip after the clear takes effect is never lost, and a clip in
-word W itself is in CLIP after the clear.
+The clear takes effect on the third clk_smp edge after the clk_q edge on
+which the engine captures the transfer that carries it, whether or not valid
+words are passing. Word W is the word that enters the output register on the
+second of those edges, which is the first word that can leave on chz_data
+with the SUB_EN value of that transfer. Clips of words before W are cleared.
+Clips of word W and of every later word are kept, so a clip after the clear
+takes effect is never lost, and a clip in word W itself is in CLIP after the
+clear. In manual mode (CAL_EN = 0) the transfer that carries a clear also
+loads DG_SET and DT_SET and builds a tap set, as every transfer does, so
+TAPSETS counts it.
 
 CLIP is read from the status snapshot like the other status registers. While
 rst_n and ring_rst_n are high and clk_smp runs, a read whose header arrives 32
-ring_clk cycles or more after a word left chz_data shows that word's clips,
-and a read that late after word W shows the clear. The engine keeps clk_q
-running until the status copy holds the current flags, so CLIP stays current
-while every clock gate is closed.
+ring_clk cycles or more after a word left chz_data shows that word's clips. A
+read of CLIP whose header arrives 32 ring_clk cycles or more after a read of
+RSTAT, sent after the write to CLIP_CLR, returned CFG_BUSY = 0 shows the
+clear. The engine keeps clk_q running until the status copy holds the current
+flags, so CLIP stays current while every clock gate is closed.
 
 rst_n clears the flags. ring_rst_n alone leaves them unchanged, drops a clear
 requested by a write whose transfer has not started, and clears the ring's
 status copy. The first read of CLIP that is answered OK after rst_n ends
-therefore returns 0 or the flags of words accepted after the release. The
-first read accepted after ring_rst_n ends returns 0 or the current flags, and
-reads from 32 ring_clk cycles after the ring reset ends return the current
-flags.
+therefore returns 0 or the flags of words accepted after the release. After
+ring_rst_n ends, the ring acknowledges the first status snapshot without
+taking it, because the engine may have loaded it before the ring reset. The
+first read accepted after ring_rst_n ends therefore returns 0 or the current
+flags, and reads from 32 ring_clk cycles after the ring reset ends return the
+current flags. This holds for every status register from release 1.1 on. In
+release 1.0 the first reads after a ring reset can return a snapshot loaded
+before the reset.
 
 
 6. Configuration and status transfer
@@ -327,7 +337,8 @@ flags.
 A write to a configuration register updates the ring register at once and
 starts a transfer of the whole configuration to the converter domains. A
 transfer also starts when the ring reset ends and when the ring domain sees
-the converter reset end, so the copies always equal what a ring read returns.
+the converter reset end, so the copies of the RW registers always equal what
+a ring read returns.
 
 The transfer is a four-phase handshake. When a transfer starts, the ring loads
 the configuration bundle, a register set of its own that holds until the next
@@ -431,17 +442,18 @@ has a defined outcome, or its order is free and both requests complete.
        (section 5.1), and CLIP holds the clips of W and later words.
    * - Several clear requests before one transfer
      - One clear, carried by the first transfer that starts after the
-       first request. A request made during a running transfer is carried
-       by the transfer that follows it.
+       first request. A request made during a running transfer, or in the
+       ring_clk cycle in which a transfer starts, is carried by the transfer
+       that follows.
    * - Clear requested while the converter domains are in reset
      - ERR_RESET, and the write is discarded, so no clear is requested. The
        reset has cleared the flags.
    * - Converter reset during a transfer that carries a clear
      - The reset clears the flags. When the converter domains leave reset the
-       engine captures the same bundle to complete the handshake, so the
-       clear takes effect once more, at the first word that leaves with the
-       SUB_EN of that capture. Clips of the words accepted before that word
-       are lost.
+       request is still high, and the engine captures the same bundle on its
+       first clk_q edge to complete the handshake, so the clear takes effect
+       once more. It acts before the first accepted word reaches the flags,
+       so no clip of an accepted word is lost.
    * - Ring reset during a transfer that carries a clear
      - The clear takes effect if the engine captured the bundle before the
        request fell, and is dropped otherwise. The flags are not changed by

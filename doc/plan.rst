@@ -311,7 +311,9 @@ eight flags live in the clk_smp datapath domain and reset with it.
 
 A clear reaches the flags through the configuration transfer. The ring keeps
 a clear request bit, set by a write of 1 to CLIP_CLR and loaded into the
-configuration bundle, and cleared, at the start of a transfer. When the
+configuration bundle, and cleared, at the start of a transfer. A write in the
+cycle that starts a transfer leaves the bit set, as it leaves cfg_dirty set,
+so the following transfer carries the clear. When the
 engine captures a bundle whose request bit is set, on clk_q edge Q, it sets a
 clear pulse register for one clk_q cycle. The datapath takes that register
 into a flop on every clk_smp edge and forms a one-edge clear from its rising
@@ -319,7 +321,8 @@ edge, registered, so the clear acts on the flags at edge Q+3. The SUB_EN copy
 loads at Q+1 and is first used by the word loaded into O at Q+2, whose clip
 bits reach the flags at Q+3. At that edge the flags are cleared and that
 word's bits are set together, which makes word W of the interface
-specification exactly the first word with the new SUB_EN.
+specification exactly the first word with the new SUB_EN. The clear acts at
+Q+3 whether or not a valid word is in the pipeline.
 
 The engine copies the flags into a clk_q register on every edge and puts the
 copy into the status bundle. A difference between the bundle and the live
@@ -328,10 +331,18 @@ ring's copy is current when the gates close. Every new crossing is a plain
 register-to-register path between clk_smp and clk_q, timed as a single cycle
 of clk_smp like the crossings of section 5.3.
 
+After a ring reset the ring acknowledges the first status request without
+loading it, through one more flop, because the engine may have loaded that
+bundle before the ring reset and held it throughout. The first snapshot that
+the ring takes is then loaded after the ring reset.
+
 The new registers are the filter clip bits (4), the lane clip bits (4), the
 flags (8), the clear flops in the datapath (3), the engine's flag copy (8),
 clear pulse and bundle bit (2), the status bundle and the ring's status copy
-(8 each) and the ring's request bit and bundle bit (2), 47 in all.
+(8 each), the ring's request bit and bundle bit (2) and its discard flop
+(1), 48 in all. They are scan flops like every other register, and the ECO
+stitches each into the scan chain that passes nearest to it, so the eight
+chains grow by 48 flops in all and every flop still shifts in shift mode.
 
 
 3. Arithmetic
@@ -721,7 +732,9 @@ Each reset alone has the effect given below.
        returns to 6 and SUB_EN to 1.
 
 A handshake that a reset cuts short restarts from its idle state on both
-sides, and neither side replays a stale transfer.
+sides. Where the converter reset cuts a configuration transfer, the request
+is still high when the converter domains leave reset, and the engine
+captures the ring's unchanged bundle once more.
 
 
 7. Idle clock gating
