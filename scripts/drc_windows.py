@@ -12,7 +12,7 @@ import sys
 import klayout.db as db
 
 WINDOW_UM = 10.0
-VIA_LAYERS = [(21, 0), (18, 0)]
+VIA_LAYERS = [(18, 0), (21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0)]
 
 
 def die_size(def_file):
@@ -27,24 +27,29 @@ def die_size(def_file):
     raise SystemExit("no DIEAREA in %s" % def_file)
 
 
-# The window that a cut file stands for, from the middle of its vias
+# The window that a cut file stands for, by the vias of every layer that lie
+# in it. A cut keeps a margin of about 0.6 um around its window, and over a
+# memory the lower vias may sit in that margin only, so the window is the one
+# that holds most vias rather than the middle of the lower ones.
 def window_of(path, width, height):
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
+    columns = math.ceil(width / WINDOW_UM)
+    rows = math.ceil(height / WINDOW_UM)
+    votes = {}
     for layer, datatype in VIA_LAYERS:
         index = layout.find_layer(layer, datatype)
         if index is None:
             continue
-        region = db.Region(top.begin_shapes_rec(index))
-        if region.count():
-            box = region.bbox().to_dtype(layout.dbu)
-            columns = math.ceil(width / WINDOW_UM)
-            rows = math.ceil(height / WINDOW_UM)
-            column = min(int(box.center().x / (width / columns)), columns - 1)
-            row = min(int(box.center().y / (height / rows)), rows - 1)
-            return column, row
-    raise SystemExit("no vias in %s" % path)
+        for polygon in db.Region(top.begin_shapes_rec(index)).each():
+            centre = polygon.bbox().center().to_dtype(layout.dbu)
+            column = min(max(int(centre.x / (width / columns)), 0), columns - 1)
+            row = min(max(int(centre.y / (height / rows)), 0), rows - 1)
+            votes[(column, row)] = votes.get((column, row), 0) + 1
+    if not votes:
+        raise SystemExit("no vias in %s" % path)
+    return max(sorted(votes), key=votes.get)
 
 
 def main():
@@ -65,6 +70,14 @@ def main():
         covered |= windows
         print("drc_windows %-40s %3d windows" % (run, len(windows)))
     print("drc_windows covered %d of %d, unchecked %d" % (len(covered), total, total - len(covered)))
+    columns = math.ceil(width / WINDOW_UM)
+    rows = math.ceil(height / WINDOW_UM)
+    for row in range(rows):
+        for column in range(columns):
+            if (column, row) not in covered:
+                print("drc_windows unchecked column %d row %d, x %.1f to %.1f um, y %.1f to %.1f um" % (
+                    column, row, column * width / columns, (column + 1) * width / columns,
+                    row * height / rows, (row + 1) * height / rows))
     return 0
 
 
