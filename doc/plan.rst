@@ -338,11 +338,12 @@ the ring takes is then loaded after the ring reset.
 
 The new registers are the filter clip bits (4), the lane clip bits (4), the
 flags (8), the clear flops in the datapath (3), the engine's flag copy (8),
-clear pulse and bundle bit (2), the status bundle and the ring's status copy
-(8 each), the ring's request bit and bundle bit (2) and its discard flop
-(1), 48 in all. They are scan flops like every other register, and the ECO
-stitches each into the scan chain that passes nearest to it, so the eight
-chains grow by 48 flops in all and every flop still shifts in shift mode.
+its copy of the clear bit, which is the clear pulse (1), the status bundle
+and the ring's status copy (8 each), the ring's request bit and bundle bit
+(2) and its discard flop (1), 47 in all. They are scan flops like every other
+register, and the ECO stitches each into the scan chain that passes nearest
+to it, so the eight chains grow by 47 flops in all and every flop still
+shifts in shift mode.
 
 
 3. Arithmetic
