@@ -105,7 +105,7 @@ check-floorplan: $(PNR)/place.def
 	  --floorplan $(PNR)/floorplan.def --placed $(PNR)/place.def
 
 # ---------------------------------------------------------------- Picture ---
-PICTURE_DEF ?= $(PNR)/final.def
+PICTURE_DEF ?= build/eco1/pnr/final.def
 
 picture: runs/layout.png
 
@@ -114,11 +114,11 @@ runs/layout.png: $(PICTURE_DEF) flow/picture.tcl
 	PNR_PICTURE_DEF=$(PICTURE_DEF) PNR_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(PNR)/logs/picture.log
 
+# ECO 1 on the release 1.0 database
+include eco1.mk
+
 # Continuous integration, sign-off and own checks
 include checks.mk
 
 # Hand-off views and their checks
 include handoff.mk
-
-# ECO 1 on the release 1.0 database
-include eco1.mk

@@ -131,6 +131,8 @@ own-faults:
 	  --build $(FAULTS_DIR)/scan_chain,scan_chain,chain 5 is cut)
 	@$(call expect_fail,$(PYTHON) scripts/scan_shift.py --netlist tests/cases/bad_scan_enable.v \
 	  --build $(FAULTS_DIR)/scan_enable,scan_enable,broken 1 )
+	@$(call expect_fail,$(PYTHON) scripts/compare_lef.py tests/cases/abstract_ref.lef \
+	  tests/cases/abstract_bad_pin.lef,compare_lef,pin chz_valid differs)
 
 # ============================================================================
 # CI and sign-off
@@ -144,15 +146,37 @@ own-faults:
 ci: model-test function ci-flow equiv-ci early four-state ring-pair own-faults handoff-faults \
     eco1-model-test eco1-function eco1-ring-pair
 
-# Sign-off: every level from a clean checkout to GDS, the sign-off command in
-# full at the release bars, the own checks on the same layout and its
-# parasitics, then the hand-off folder and its check. A release compares its
+# Sign-off: release 1.0 from a clean checkout to GDS and ECO 1 on its routed
+# database, the sign-off command at the release bars on each, the own checks
+# on 1.1's layout and its parasitics, then 1.1's hand-off folder, its check
+# and the comparison of its abstract with 1.0's. A release compares its
 # figures with runs/signoff.csv, which a run of its own writes (--record).
 SIGNOFF_FLAGS ?= --release
+ECO1_OUT      ?= $(SIGNOFF_OUT)/$(DESIGN)_eco1
 
-.PHONY: signoff
-signoff: final picture
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
-	$(MAKE) own-checks
+.PHONY: signoff signoff-1.0 signoff-eco1 own-checks-eco1
+signoff: signoff-1.0 signoff-eco1
+	$(MAKE) own-checks-eco1
 	$(MAKE) handoff
 	$(MAKE) check-handoff
+	$(MAKE) compare-lef
+
+signoff-1.0: final
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
+
+# The ECO reads 1.0's routed database, so 1.0 is built first
+signoff-eco1: final
+	$(MAKE) eco1-layout picture
+	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO1_OUT)
+
+own-checks-eco1:
+	$(MAKE) own-checks OWN_PNR=$(ECO1)/pnr OWN_PARASITICS=$(ECO1_OUT)/parasitics \
+	  OWN_SOURCES=$(ECO1_SRC) OWN_BUILD=$(ECO1) OWN_LAYOUT=
+
+# The abstract of 1.1 against 1.0's, whose ports, pins and outline are frozen
+HANDOFF_1_0 ?= build/handoff_1.0
+
+.PHONY: compare-lef
+compare-lef: $(HANDOFF)/$(DESIGN).lef
+	$(MAKE) $(HANDOFF_1_0)/$(DESIGN).lef HANDOFF=$(HANDOFF_1_0) HANDOFF_PNR=$(PNR) HANDOFF_LAYOUT=final
+	$(PYTHON) scripts/compare_lef.py $(HANDOFF_1_0)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef

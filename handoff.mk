@@ -2,6 +2,10 @@
 # handoff.mk  Hand-off views from the routed database
 # ----------------------------------------------------------------------------
 
+# The views are those of the current release, 1.1, unless these name
+# release 1.0's database (build/pnr) and its make target (final)
+HANDOFF_PNR        ?= $(ECO1)/pnr
+HANDOFF_LAYOUT     ?= final eco1-layout
 HANDOFF            ?= build/handoff
 HANDOFF_WORK       ?= $(HANDOFF).work
 HANDOFF_CORNERS    ?= SS TT FF
@@ -9,7 +13,7 @@ HANDOFF_SDC_CORNER ?= SS
 HANDOFF_NOTE       ?= doc/handoff_note.rst
 STA                ?= sta
 
-HANDOFF_DATABASE = $(PNR)/final.odb $(PNR)/final.v $(PNR)/final.gds
+HANDOFF_DATABASE = $(HANDOFF_PNR)/final.odb $(HANDOFF_PNR)/final.v $(HANDOFF_PNR)/final.gds
 HANDOFF_LOAD     = flow/settings.tcl flow/handoff_load.tcl
 HANDOFF_MODELS   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib)
 HANDOFF_SPEFS    = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).spef)
@@ -17,7 +21,7 @@ HANDOFF_VIEWS    = $(addprefix $(HANDOFF)/$(DESIGN),.gds .lef .v .func.sdc .shif
                    $(HANDOFF_MODELS) $(HANDOFF_SPEFS)
 HANDOFF_FILES    = $(HANDOFF_VIEWS) $(HANDOFF)/handoff_note.rst $(HANDOFF)/model_check.rpt
 
-HANDOFF_ENV = PNR_HANDOFF=$(HANDOFF)
+HANDOFF_ENV = PNR_HANDOFF=$(HANDOFF) PNR_BUILD=$(HANDOFF_PNR)
 
 .PHONY: handoff check-handoff handoff-faults
 handoff: $(HANDOFF)/MANIFEST
@@ -25,21 +29,21 @@ handoff: $(HANDOFF)/MANIFEST
 # ---------------------------------------------------------------- Database ---
 # A missing database is built by the flow. One that exists is taken as it
 # stands, so that the views can also come from a copy of a routed run. Run
-# make final first where the layout may be out of date.
+# the layout's make target first where the layout may be out of date.
 $(HANDOFF_DATABASE) &:
-	$(MAKE) final
+	$(MAKE) $(HANDOFF_LAYOUT)
 
 # ---------------------------------------------------------- Layout copies ---
-$(HANDOFF)/$(DESIGN).gds: $(PNR)/final.gds
+$(HANDOFF)/$(DESIGN).gds: $(HANDOFF_PNR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN).v: $(PNR)/final.v
+$(HANDOFF)/$(DESIGN).v: $(HANDOFF_PNR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
 # ---------------------------------------------------------------- Abstract ---
-$(HANDOFF)/$(DESIGN).lef: $(PNR)/final.odb flow/settings.tcl flow/handoff_abstract.tcl
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF_PNR)/final.odb flow/settings.tcl flow/handoff_abstract.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
 	$(HANDOFF_ENV) $(PNR_RUN) flow/handoff_abstract.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/abstract.log
 
@@ -52,7 +56,7 @@ $(HANDOFF_WORK)/func_model.sdc: $(SDC_FUNC)
 	! grep -n set_driving_cell $@
 
 # Each corner in a session of its own
-$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(PNR)/final.odb $(HANDOFF_WORK)/func_model.sdc \
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef: $(HANDOFF_PNR)/final.odb $(HANDOFF_WORK)/func_model.sdc \
                                                         $(HANDOFF_LOAD) flow/handoff_model.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
 	$(HANDOFF_ENV) PNR_CORNER=$* PNR_SDC_MODEL=$(HANDOFF_WORK)/func_model.sdc \
@@ -67,7 +71,7 @@ define handoff_sdc
 	  $(PNR_RUN) flow/handoff_sdc.tcl 2>&1 | tee $(HANDOFF_WORK)/logs/sdc_$(1).log
 endef
 
-HANDOFF_SDC_INPUTS = $(PNR)/final.odb $(HANDOFF)/$(DESIGN)_$(HANDOFF_SDC_CORNER).spef \
+HANDOFF_SDC_INPUTS = $(HANDOFF_PNR)/final.odb $(HANDOFF)/$(DESIGN)_$(HANDOFF_SDC_CORNER).spef \
                      $(HANDOFF_LOAD) flow/handoff_sdc.tcl
 
 $(HANDOFF)/$(DESIGN).func.sdc: $(SDC_FUNC) $(HANDOFF_SDC_INPUTS)
@@ -91,7 +95,7 @@ $(HANDOFF)/model_check.rpt: $(HANDOFF_MODELS) $(HANDOFF_SPEFS) $(HANDOFF)/$(DESI
 
 # ---------------------------------------------------------------- Manifest ---
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/check_handoff.py
-	$(PYTHON) scripts/check_handoff.py manifest --handoff $(HANDOFF) --database $(PNR) \
+	$(PYTHON) scripts/check_handoff.py manifest --handoff $(HANDOFF) --database $(HANDOFF_PNR) \
 	  $(notdir $(HANDOFF_FILES)) > $@.new
 	mv $@.new $@
 
@@ -99,7 +103,7 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/check_handoff.py
 # The folder is checked as it stands, so that a copy can be checked too
 check-handoff:
 	$(PYTHON) scripts/check_handoff.py check --handoff $(HANDOFF) --corners $(HANDOFF_CORNERS) \
-	  --platform $(PLATFORM_DIR) --sta $(STA) --def $(PNR)/final.def \
+	  --platform $(PLATFORM_DIR) --sta $(STA) --def $(HANDOFF_PNR)/final.def \
 	  --sdc-func $(SDC_FUNC) --sdc-shift $(SDC_SHIFT)
 
 # The check must fail on a model whose hop_idx has lost its arcs, and for

@@ -462,8 +462,12 @@ def write_manifest(options):
         lines += ["#   %s" % name for name in sorted(changed)]
     else:
         lines.append("# tree clean")
-    database = os.path.abspath(options.database)
+    # The database is named by its path inside the checkout, which is the
+    # same on every machine, whatever folder the build link points to
+    top = git("rev-parse", "--show-toplevel").strip()
+    database = os.path.relpath(os.path.abspath(options.database), top)
     lines.append("# database %s" % database)
+    database = os.path.join(top, database)
     for name in ("final.odb", "final.def"):
         path = os.path.join(database, name)
         if os.path.exists(path):
