@@ -154,24 +154,30 @@ ci: model-test function ci-flow equiv-ci early four-state ring-pair own-faults h
 SIGNOFF_FLAGS ?= --release
 ECO1_OUT      ?= $(SIGNOFF_OUT)/$(DESIGN)_eco1
 
-.PHONY: signoff signoff-1.0 signoff-eco1 own-checks-eco1
+# A whole run takes about 30 GB, so runs take turns on a lock while the ECO
+# layout and the checks go on beside them (make -j2 signoff)
+SIGNOFF_RUN = mkdir -p $(SIGNOFF_OUT) && flock $(SIGNOFF_OUT)/.lock signoff run
+
+.PHONY: signoff signoff-1.0 signoff-eco1 own-checks-eco1 handoff-checked
 signoff: signoff-1.0 signoff-eco1
-	$(MAKE) own-checks-eco1
-	$(MAKE) handoff
-	$(MAKE) check-handoff
-	$(MAKE) compare-lef
+	$(MAKE) -j4 own-checks-eco1 handoff-checked
 
 signoff-1.0: final
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
+	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
 
 # The ECO reads 1.0's routed database, so 1.0 is built first
 signoff-eco1: final
 	$(MAKE) eco1-layout picture
-	signoff run $(ECO1_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO1_OUT)
+	$(SIGNOFF_RUN) $(ECO1_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO1_OUT)
 
 own-checks-eco1:
 	$(MAKE) own-checks OWN_PNR=$(ECO1)/pnr OWN_PARASITICS=$(ECO1_OUT)/parasitics \
 	  OWN_SOURCES=$(ECO1_SRC) OWN_BUILD=$(ECO1) OWN_LAYOUT=
+
+handoff-checked:
+	$(MAKE) handoff
+	$(MAKE) check-handoff
+	$(MAKE) compare-lef
 
 # The abstract of 1.1 against 1.0's, whose ports, pins and outline are frozen
 HANDOFF_1_0 ?= build/handoff_1.0
