@@ -79,16 +79,16 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=latency",
+      "+test=loop",
       "+test=converge",
       "+test=vectors",
       "+test=gaps",
       "+test=ring",
       "+test=reset_conv",
       "+test=reset_ring",
-      "+test=mu_min",
       "+test=hopcount",
-      "+test=shift"
+      "+test=shift",
+      "+test=clip"
     ]
   },
   "spec": "doc/plan.rst",

@@ -11,7 +11,8 @@ five more cases (R1 to R5). Every finding was accepted and fixed in the
 Alkalurops-CAL specification, and no requirement was eased. A reading of the
 first full sign-off pass (run 06) found five more (F1 to F5), the bit-exact
 testbench found one (F6), and the clock plan that F1 changed was reviewed
-again before it was built (C1 to C6).
+again before it was built (C1 to C6). The clip flags that release 1.1 adds
+were reviewed in the same way before they were built (E1 to E7).
 
 Severity is high where the fault gives wrong data, a hang or a missed limit
 in normal use, and medium where it gives a wrong result that later sweeps
@@ -348,7 +349,88 @@ hold figure. Its findings are listed below.
      - scan shift through all eight chains
 
 
-4. Other runs
+4. Review of the clip flags
+===========================
+
+The clip flags of release 1.1 (CLIP, CLIP_CLR and the clear) were reviewed
+by reading, against the requirements, the specification and the interface
+specification, before the RTL was built. The cases worked were a clip in
+each lane and phase, both clamp points under SUB_EN, an invalid cycle, the
+clear against a clip in the same word, the word before and the word after,
+several clear requests, each reset alone during traffic and during a
+transfer that carries a clear, the snapshot while clk_q is gated, the read
+bound, the new crossings, the new cells in the filter region, the two-copy
+ring and shift mode. The findings are listed below. The clear timing, the
+register count, the idle snapshot and the read bound were found correct.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The engine holds a status bundle loaded just before a ring reset
+       while the ring is in reset. The ring's request synchronizer has no
+       reset, so the ring takes that old bundle first, and the first read
+       of CLIP after the ring reset returns flags that have since changed or
+       been cleared.
+     - medium
+     - After its reset the ring acknowledges the first status request
+       without taking it (one flop). The interface specification states the
+       outcome, and that release 1.0 behaves as the case shows.
+     - clip (first read of CLIP after a ring reset during a held snapshot)
+   * - E2
+     - A write of 1 to CLIP_CLR in the ring_clk cycle that starts a
+       transfer sets and clears the request bit on one edge, and the plan
+       did not say which wins. If the start wins, the clear is lost.
+     - medium
+     - The write wins, as it does for cfg_dirty, so the following transfer
+       carries the clear. Stated in the specification, section 2.4.
+     - clip (clear requests during a running transfer)
+   * - E3
+     - The clear was tied to the first word that leaves with the captured
+       SUB_EN. In idle no word leaves, so the clear had no defined time,
+       and software had no port event to time a read after it.
+     - medium
+     - The clear acts on the third clk_smp edge after the capture, with or
+       without valid words. A read 32 ring_clk cycles after RSTAT shows
+       CFG_BUSY = 0 shows the clear.
+     - clip (clear in idle, read bound after CFG_BUSY)
+   * - E4
+     - The plan added flops without saying whether they shift, and either
+       reading breaks a check or the requirement that every flop shifts.
+     - medium
+     - The new flops are scan flops, stitched by the ECO into the nearest
+       chain. The specification gives the count.
+     - scan shift through all eight chains on 1.1's layout
+   * - E5
+     - The row for a converter reset during a transfer that carries a
+       clear described a loss of clips that cannot occur, and the
+       specification said that no side replays a transfer.
+     - low
+     - The row says that the clear acts again before the first accepted
+       word reaches the flags, and the reset section says that the engine
+       captures the unchanged bundle once more.
+     - clip (converter reset during a transfer that carries a clear)
+   * - E6
+     - In manual mode a clear request starts a transfer, which builds a tap
+       set and counts TAPSETS, and the interface specification did not say so.
+     - low
+     - Stated in the interface specification, section 5.1.
+     - documents only
+   * - E7
+     - The transfer section said that every copy equals what a ring read
+       returns, but CLIP_CLR reads 0 while its bundle bit can be 1.
+     - low
+     - The sentence is limited to the RW registers.
+     - documents only
+
+
+5. Other runs
 =============
 
 The runs workload (throughput and the activity for power), latency (loop
