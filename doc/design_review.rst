@@ -382,7 +382,8 @@ register count, the idle snapshot and the read bound were found correct.
      - After its reset the ring acknowledges the first status request
        without taking it (one flop). The interface specification states the
        outcome, and that release 1.0 behaves as the case shows.
-     - clip (first read of CLIP after a ring reset during a held snapshot)
+     - clip (ring reset in mid-traffic with a clip during the reset, first
+       answered read), and an RTL variant without the flop fails it
    * - E2
      - A write of 1 to CLIP_CLR in the ring_clk cycle that starts a
        transfer sets and clears the request bit on one edge, and the plan
@@ -390,7 +391,8 @@ register count, the idle snapshot and the read bound were found correct.
      - medium
      - The write wins, as it does for cfg_dirty, so the following transfer
        carries the clear. Stated in the specification, section 2.4.
-     - clip (clear requests during a running transfer)
+     - not simulated, because the testbench cannot place a write on the
+       edge that starts a transfer (RTL reading only)
    * - E3
      - The clear was tied to the first word that leaves with the captured
        SUB_EN. In idle no word leaves, so the clear had no defined time,
@@ -399,7 +401,8 @@ register count, the idle snapshot and the read bound were found correct.
      - The clear acts on the third clk_smp edge after the capture, with or
        without valid words. A read 32 ring_clk cycles after RSTAT shows
        CFG_BUSY = 0 shows the clear.
-     - clip (clear in idle, read bound after CFG_BUSY)
+     - clip (word W found at the ports in six trials, clear in mid-traffic).
+       The read bound after CFG_BUSY is not simulated.
    * - E4
      - The plan added flops without saying whether they shift, and either
        reading breaks a check or the requirement that every flop shifts.
@@ -415,7 +418,7 @@ register count, the idle snapshot and the read bound were found correct.
      - The row says that the clear acts again before the first accepted
        word reaches the flags, and the reset section says that the engine
        captures the unchanged bundle once more.
-     - clip (converter reset during a transfer that carries a clear)
+     - documents only, not simulated
    * - E6
      - In manual mode a clear request starts a transfer, which builds a tap
        set and counts TAPSETS, and the interface specification did not say so.
@@ -432,6 +435,9 @@ register count, the idle snapshot and the read bound were found correct.
 
 5. Other runs
 =============
+
+In the testbench of release 1.1 the runs latency and mu_min are one run,
+loop, which makes room for the run clip within the limit of twelve runs.
 
 The runs workload (throughput and the activity for power), latency (loop
 latency at the ports) and shift (tst_clk through every gate in shift mode)
