@@ -18,3 +18,22 @@ alkalurops_cal,setup_slack_ns,0.045077
 alkalurops_cal,synth_cells,56184
 alkalurops_cal,timed_endpoints,40976
 alkalurops_cal,wire_length_um,316226
+alkalurops_cal_eco1,bench_idle_from_ns,1183
+alkalurops_cal_eco1,bench_idle_to_ns,2283
+alkalurops_cal_eco1,bench_loop_cycles,10
+alkalurops_cal_eco1,bench_msps,4000
+alkalurops_cal_eco1,bench_workload_from_ns,2663
+alkalurops_cal_eco1,bench_workload_to_ns,18663
+alkalurops_cal_eco1,cell_area_um2,9071.38
+alkalurops_cal_eco1,core_area_um2,22552
+alkalurops_cal_eco1,die_area_um2,22884.3
+alkalurops_cal_eco1,excepted_endpoints,1838
+alkalurops_cal_eco1,exceptions,13
+alkalurops_cal_eco1,hold_slack_ns,0.009072
+alkalurops_cal_eco1,max_delays_ns,15
+alkalurops_cal_eco1,period_ns,1
+alkalurops_cal_eco1,power_mw,40.0276
+alkalurops_cal_eco1,setup_slack_ns,0.045136
+alkalurops_cal_eco1,synth_cells,55387
+alkalurops_cal_eco1,timed_endpoints,41164
+alkalurops_cal_eco1,wire_length_um,341749
