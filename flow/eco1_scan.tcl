@@ -110,18 +110,47 @@ proc next_flop {flop names} {
   error "ECO: no chain has room for [$flop getName]"
 }
 
+# The leaf of the group whose clock buffer is nearest, with at most two new
+# flops a leaf. On the leaf of its chain neighbour, six new flops of the
+# subtractor came 20 ps behind the rest of clk_smp and broke its insertion
+# limit, through the extra wire and the load on one buffer.
+set leaf_load [dict create]
+proc clock_leaf {flop names} {
+  set ranked {}
+  set seen {}
+  foreach name $names {
+    set net [[[find_inst $name] findITerm CLK] getNet]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend ranked [list [distance $flop [$iterm getInst]] [$net getName] $net]
+      }
+    }
+  }
+  foreach entry [lsort -integer -index 0 [lsort -index 1 $ranked]] {
+    set name [lindex $entry 1]
+    if {![dict exists $::leaf_load $name] || [dict get $::leaf_load $name] < 2} {
+      dict incr ::leaf_load $name
+      return [lindex $entry 2]
+    }
+  }
+  error "ECO: no clock leaf for [$flop getName]"
+}
+
 # ------------------------------------------------------ Clock, enable, SI ---
-# A new flop takes the leaf clock and the scan enable of its chosen flop of
-# 1.0, and goes into that flop's chain just ahead of it. Both then shift on
-# the same leaf, and a chain keeps its order of falling-edge, converter and
-# ring flops.
+# A new flop takes a leaf clock of its group and the scan enable of its
+# chosen flop of 1.0, and goes into that flop's chain just ahead of it, so a
+# chain keeps its order of falling-edge, converter and ring flops.
 set report [open $build/reports/eco1_scan.rpt w]
 puts $report [format "%-48s %-48s %5s  %s" flop "next in chain" chain "clock net"]
 dict for {name group} $group_of {
   set flop [find_inst $name]
   set next [next_flop $flop [dict get $siblings $group]]
   set chain [dict get $chain_of [$next getName]]
-  set clock [[$next findITerm CLK] getNet]
+  set clock [clock_leaf $flop [dict get $siblings $group]]
   join_net [$flop findITerm CLK] $clock
   join_net [$flop findITerm SE] [[$next findITerm SE] getNet]
 
