@@ -21,6 +21,16 @@ nodes on the ring, and each node adds two ring_clk cycles of latency. ring_clk
 runs at 100 MHz and is asynchronous to the converter clocks. ring_in and
 ring_out have 4.5 ns budgets.
 
+Release 1.1 adds the clip flags CLIP (0x24) and the clear request CLIP_CLR
+(0x0A), specified in the interface specification, section 5.1. Software that
+clears the flags and then wants to see the result writes 1 to CLIP_CLR, reads
+RSTAT until CFG_BUSY is 0, and reads CLIP 32 ring_clk cycles or more after
+that answer. A flag that reads 1 after the clear belongs to a word that was
+saturated after the clear took effect. In release 1.0 both addresses answer
+ERR_ADDR, so software can tell the releases apart by the status of a read of
+CLIP. The ports, pins, outline and timing views of the two releases are the
+same.
+
 
 2. Supply and IR drop
 =====================

@@ -1,6 +1,6 @@
-=====================================================
-Run 11: ECO 1, clip flags on the release 1.0 database
-=====================================================
+===============================================================
+Runs 10 and 11: ECO 1, clip flags on the release 1.0 database
+===============================================================
 
 ECO 1 adds the clip flags CLIP and CLIP_CLR to the routed database of
 release 1.0 (commit 93c97b7 and later, ``make eco1-layout``). The patched RTL
@@ -91,6 +91,36 @@ Three cells were resized in place by the repair round. They are not in the
 list, because the frozen check counts no change for them. Two complete runs
 of the stage from the same inputs gave the same DEF and netlist byte for
 byte, and with no patch the stage returns release 1.0's DEF and netlist.
+
+Clock leaves
+============
+
+The own clock report on run 10's layout found clk_smp's insertion delay over
+its limit::
+
+   clock_insertion_ps clk_smp  357.3 limit 350 FAIL (3804 sinks, latest u_sub.clip_clr_last$_SDFF_PP0_/CLK (rise))
+
+The scan stage had hung each new flop on the clock leaf of its neighbour in
+the chain. Six new flops of the subtractor and the filter landed on one leaf,
+clknet_leaf_56__010465_, whose buffer then drove 20 ps later than in 1.0,
+and the new flops sat at the far end of its wire (357 ps against 346 ps for
+the leaf's old flops and 337 ps for the latest sink of 1.0). The stage now
+takes, for each new flop, the leaf of its clock group whose buffer is
+nearest, with at most two new flops a leaf, and the chain neighbour stays as
+before. Run 11 rebuilt the ECO from commit 154da4e in 4 minutes. The frozen
+table did not change, and frozen, equiv, placement, electrical, parasitics
+and slack passed on the new layout. The clock report at SS then read:
+
+.. table:: clk_smp insertion before and after the leaf choice
+
+   ==========================  ========  ========  =======
+   Figure                      Run 10    Run 11    Limit
+   ==========================  ========  ========  =======
+   Insertion, clk_smp          357.3 ps  339.5 ps  350 ps
+   Insertion, clk_h            322.6 ps  321.2 ps  420 ps
+   Insertion, clk_q            335.9 ps  335.5 ps  420 ps
+   Worst crossing skew         n/a       49.4 ps   80 ps
+   ==========================  ========  ========  =======
 
 The layout of release 1.1 is shown below (runs/layout.png, drawn from the
 ECO's final DEF).
