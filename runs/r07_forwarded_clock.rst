@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Run 07: forwarded hop clock, mode select and memory drawing
-==========================================================
+===========================================================
 
 The layout of commit 25263c7 carries the new hop_clk (finding F1), a
 divide-by-4 register on the always-on branch, and the fixed outline
