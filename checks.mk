@@ -182,7 +182,10 @@ handoff-checked:
 # The abstract of 1.1 against 1.0's, whose ports, pins and outline are frozen
 HANDOFF_1_0 ?= build/handoff_1.0
 
+# The hand-off include comes after this file, so its folder is named in the
+# recipe, where make expands it late
 .PHONY: compare-lef
-compare-lef: $(HANDOFF)/$(DESIGN).lef
+compare-lef:
+	$(MAKE) $(HANDOFF)/$(DESIGN).lef
 	$(MAKE) $(HANDOFF_1_0)/$(DESIGN).lef HANDOFF=$(HANDOFF_1_0) HANDOFF_PNR=$(PNR) HANDOFF_LAYOUT=final
 	$(PYTHON) scripts/compare_lef.py $(HANDOFF_1_0)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef
