@@ -24,7 +24,7 @@ cell area without taps and fill.
    08   99013eb  sign-off        +45.1       0    +8.9       0         0    9,038       r08_signoff
    09   9f9d9f1  release         +45.1       0    +8.9       0         0    9,038       r09_release
    10   8c9152c  ECO 1 sign-off  +45.1       0    +9.1       0         0    9,071       r10_eco1
-   11   154da4e  ECO 1, part     n/a         n/a  n/a        0         n/a  n/a         r10_eco1
-   12   154da4e  release 1.1     @R12_WNS@   0    @R12_HOLD@  0         0    @R12_AREA@  r12_release_1_1
+   11   154da4e  ECO 1, part     +45.1       0    +9.2       0         n/a  9,071       r10_eco1
+   12   0d41ade  release 1.1     +45.1       0    +9.2       0         0    9,071       r12_release_1_1
    13   various  DRC draws       n/a         n/a  n/a        n/a       0    n/a         r13_drc_windows
    ===  =======  ==============  ==========  ===  =========  ========  ===  ==========  =======================
