@@ -73,6 +73,41 @@ The repair round aims for hold at 9.5 ps rather than at the 8.9 ps of
 release 1.0, because sign-off read two shift paths beside new flops 0.4 to
 0.6 ps below the router's own extraction.
 
+Testbench and mutants
+=====================
+
+The patched testbench checks the clip flags at the ports against its own
+log of the words that clipped, in a new run (clip) and in the runs ring,
+reset_conv and vectors, and the two-copy ring bench reads and clears CLIP in
+both copies. To stay within twelve runs, latency and mu_min became one run
+(loop). The bench passes on the patched RTL, takes 6 s for all twelve runs
+and covers 96.1% of the lines and 94.7% of the branches. On the released RTL
+it fails clip, ring and vectors, and the ring pair, as it must. Of 24 RTL
+variants with one planted fault in the new logic, 22 failed the bench; the
+two that passed are the survivor of seed 3 below and a stale-status term
+of the engine that the snapshot handshake hides at the ports.
+
+.. table:: Mutants on the patched copy
+
+   ========  ============  =============  ===========================================
+   Draw      All           Control        Mutants in the new logic
+   ========  ============  =============  ===========================================
+   default   27/30 (90%)   18/20 (90%)    ring read mux and clip set caught, one
+                                          survivor (below)
+   seed 2    27/30 (90%)   16/20 (80%)    CLIP decode and CLIP_CLR write bit caught
+   seed 3    27/30 (90%)   18/20 (90%)    one survivor (below)
+   ========  ============  =============  ===========================================
+
+The survivor of the default draw inverts bit 6 of the residual's 15-bit
+difference in its comparison with -2048. Since -2048 is a multiple of 128,
+that bit can never move a value across it, which an enumeration of all
+32,768 values confirmed, so no test can catch it. The survivor of seed 3
+clears the discard flop on any ring_clk cycle instead of on the first
+capture. The first capture after a ring reset falls on the first edge
+after it, so both forms discard the same snapshot, and no sequence at the
+ports was found that tells them apart. The other survivors lie in released
+logic and are those of runs/r08_signoff.rst.
+
 Problems met
 ============
 
