@@ -59,9 +59,11 @@ windows each added to those before it.
    seed 15               3                pass
    seed 27               2                pass
    seed 95               2                pass
+   seed 100              2                pass
+   seed 97               2                pass
    ====================  ===============  ======
 
-The 16 draws checked 213 of the 247 windows. Of the 34 left, 14 were not
+The 18 draws checked 217 of the 247 windows. Of the 30 left, 14 were not
 drawn by any of the 106 seeds screened (7 to 112). With 50 of 247 windows a
 draw, a window that any seed may take would be missed by all 106 with a
 chance below one in a billion, so the command does not draw these 14. It
@@ -83,5 +85,45 @@ so their content does not explain the gap.
    (18, 10), (18, 12)             east edge, accumulator macro
    =============================  ==================================
 
-The other 20 windows each came up in one to six screened seeds whose draws
+The other 16 windows each came up in one or a few screened seeds whose draws
 were not run, for lack of machine time.
+
+Release 1.1
+===========
+
+scripts/gds_changed_windows.py compared 1.1's GDS with 1.0's, cell by cell
+and shape by shape. They differ in 119 of the 247 windows: 1,050 cells were
+added or removed (the ECO's gates and flops, and fill and decap placed
+anew around them) and about 45,600 pieces of wire and via changed with the
+rerouted nets. The other 128 windows hold the same cells and shapes as in
+release 1.0. Seeds of the ECO's configuration were screened separately (44
+seeds), and the draws took first the seeds that added the most changed
+windows.
+
+.. table:: Draws on release 1.1
+
+   ====================  =============  ===============  ======
+   Draw                  Windows added  Changed windows  Result
+   ====================  =============  ===============  ======
+   default (run 12)      50             33               pass
+   seed 28               35             24               pass
+   seed 16               31             19               pass
+   seed 6                20             13               pass
+   seed 26               10             7                pass
+   seed 42               11             4                pass
+   seed 47               10             3                pass
+   seed 20               10             3                pass
+   seed 18               5              2                pass
+   seed 49               9              3                pass
+   ====================  =============  ===============  ======
+
+The ten draws checked 191 windows of release 1.1, among them 111 of the
+119 that the ECO changed. Eight changed windows were not checked on 1.1:
+columns 7 to 9 of row 0, (15, 4), (9, 8), (10, 8), (13, 8) and (10, 10).
+Of the 48 unchanged windows that no draw on 1.1 checked, 21 were checked on
+release 1.0 with the same content, and 27 were checked on neither release.
+Those 27 include the 14 windows that the command never drew for release 1.0.
+
+What stays open is the coverage itself. The command draws its windows, some
+windows never come up, and the time left ran out before the remaining
+drawable windows of either release were run.
