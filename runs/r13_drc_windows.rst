@@ -61,9 +61,10 @@ windows each added to those before it.
    seed 95               2                pass
    seed 100              2                pass
    seed 97               2                pass
+   seed 39               2                pass
    ====================  ===============  ======
 
-The 18 draws checked 217 of the 247 windows. Of the 30 left, 14 were not
+The 19 draws checked 219 of the 247 windows. Of the 28 left, 14 were not
 drawn by any of the 106 seeds screened (7 to 112). With 50 of 247 windows a
 draw, a window that any seed may take would be missed by all 106 with a
 chance below one in a billion, so the command does not draw these 14. It
@@ -85,7 +86,7 @@ so their content does not explain the gap.
    (18, 10), (18, 12)             east edge, accumulator macro
    =============================  ==================================
 
-The other 16 windows each came up in one or a few screened seeds whose draws
+The other 14 windows each came up in one or a few screened seeds whose draws
 were not run, for lack of machine time.
 
 Release 1.1
@@ -115,14 +116,15 @@ windows.
    seed 20               10             3                pass
    seed 18               5              2                pass
    seed 49               9              3                pass
+   seed 8                4              2                pass
    ====================  =============  ===============  ======
 
-The ten draws checked 191 windows of release 1.1, among them 111 of the
-119 that the ECO changed. Eight changed windows were not checked on 1.1:
-columns 7 to 9 of row 0, (15, 4), (9, 8), (10, 8), (13, 8) and (10, 10).
-Of the 48 unchanged windows that no draw on 1.1 checked, 21 were checked on
-release 1.0 with the same content, and 27 were checked on neither release.
-Those 27 include the 14 windows that the command never drew for release 1.0.
+The eleven draws checked 195 windows of release 1.1, among them 113 of the
+119 that the ECO changed. Six changed windows were not checked on 1.1:
+(8, 0), (9, 0), (15, 4), (9, 8), (10, 8) and (10, 10). Of the 46 unchanged
+windows that no draw on 1.1 checked, 22 were checked on release 1.0 with the
+same content, and 24 were checked on neither release. Those 24 include 13 of
+the 14 windows that the command never drew for release 1.0.
 
 What stays open is the coverage itself. The command draws its windows, some
 windows never come up, and the time left ran out before the remaining
