@@ -5,8 +5,11 @@
 
 import argparse
 import glob
+import json
 import math
 import os
+import re
+import statistics
 import sys
 
 import klayout.db as db
@@ -52,14 +55,72 @@ def window_of(path, width, height):
     return max(sorted(votes), key=votes.get)
 
 
+# Logic cells of each window, counted by their origin in the DEF. Fill,
+# decap and tap cells and the memories are left out.
+def logic_cells(def_file, width, height, columns, rows):
+    text = open(def_file).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start = text.index("\nCOMPONENTS")
+    end = text.index("END COMPONENTS", start)
+    counts = {}
+    place = re.compile(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)")
+    for match in place.finditer(text, start, end):
+        master = match.group(2)
+        if master.startswith(("FILLER", "DECAP", "TAPCELL", "fakeram")):
+            continue
+        x = int(match.group(3)) / units
+        y = int(match.group(4)) / units
+        column = min(int(x / (width / columns)), columns - 1)
+        row = min(int(y / (height / rows)), rows - 1)
+        counts[(column, row)] = counts.get((column, row), 0) + 1
+    return counts
+
+
+# How often each window came up in draws whose window lists were saved
+# (--json), against the logic cells it holds
+def frequency(lists, def_file, width, height, columns, rows):
+    draws = {}
+    for name in lists:
+        for run, windows in json.load(open(name)).items():
+            draws[run] = {tuple(window) for window in windows}
+    counts = logic_cells(def_file, width, height, columns, rows)
+    taken = {}
+    for windows in draws.values():
+        for window in windows:
+            taken[window] = taken.get(window, 0) + 1
+    cells = [(column, row) for row in range(rows) for column in range(columns)]
+    correlation = statistics.correlation([counts.get(w, 0) for w in cells], [taken.get(w, 0) for w in cells])
+    print("drc_windows frequency over %d draws, correlation with logic cells %.2f" % (len(draws), correlation))
+    for window in sorted(cells, key=lambda w: (taken.get(w, 0), counts.get(w, 0), w)):
+        print("drc_windows drawn %3d times  column %2d row %2d  logic cells %4d" % (
+            taken.get(window, 0), window[0], window[1], counts.get(window, 0)))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count the die windows that DRC runs covered")
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--json", action="store_true", help="print the windows of each run as JSON")
+    parser.add_argument("--frequency", action="store_true", help="runs are JSON window lists; count draws")
     parser.add_argument("runs", nargs="+", help="output folders of sign-off runs with a drc check")
     args = parser.parse_args()
 
     width, height = die_size(args.def_file)
     total = math.ceil(width / WINDOW_UM) * math.ceil(height / WINDOW_UM)
+    columns = math.ceil(width / WINDOW_UM)
+    rows = math.ceil(height / WINDOW_UM)
+    if args.frequency:
+        return frequency(args.runs, args.def_file, width, height, columns, rows)
+    if args.json:
+        lists = {}
+        for run in args.runs:
+            files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
+            if not files:
+                print("drc_windows %s: no window files" % run, file=sys.stderr)
+                return 1
+            lists[run] = sorted(window_of(path, width, height) for path in files)
+        print(json.dumps(lists))
+        return 0
     covered = set()
     for run in args.runs:
         files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
@@ -70,8 +131,6 @@ def main():
         covered |= windows
         print("drc_windows %-40s %3d windows" % (run, len(windows)))
     print("drc_windows covered %d of %d, unchecked %d" % (len(covered), total, total - len(covered)))
-    columns = math.ceil(width / WINDOW_UM)
-    rows = math.ceil(height / WINDOW_UM)
     for row in range(rows):
         for column in range(columns):
             if (column, row) not in covered:
