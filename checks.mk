@@ -49,6 +49,20 @@ eco1-ring-pair: eco1-src
 	$(SIM_RUN) -f $(ECO1_SRC)/tb/ring_pair.f --top ring_pair_tb --seed 1
 
 # ============================================================================
+# Clip clear cases on the patched copy
+# ============================================================================
+
+# One run a case. Every case runs, and the failed ones are named at the end.
+ECO1_CLIP_CASES ?= several_clears ring_reset conv_reset read_bound write_on_start
+
+.PHONY: eco1-clip-cases
+eco1-clip-cases: eco1-src
+	@failed=; for name in $(ECO1_CLIP_CASES); do \
+	  $(SIM_RUN) -f $(ECO1_SRC)/tb/clip_cases.f --top clip_cases_tb --seed 1 +case=$$name || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clip cases failed:$$failed"; exit 1; fi
+
+# ============================================================================
 # Early constraints check on the placed design of the CI flow
 # ============================================================================
 
@@ -144,7 +158,7 @@ own-faults:
 # the flow are independent, so CI runs them side by side (make -j).
 .PHONY: ci
 ci: model-test function ci-flow equiv-ci early four-state ring-pair own-faults handoff-faults \
-    eco1-model-test eco1-function eco1-ring-pair
+    eco1-model-test eco1-function eco1-ring-pair eco1-clip-cases
 
 # Sign-off: release 1.0 from a clean checkout to GDS and ECO 1 on its routed
 # database, the sign-off command at the release bars on each, the own checks
