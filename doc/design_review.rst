@@ -362,6 +362,8 @@ transfer that carries a clear, the snapshot while clk_q is gated, the read
 bound, the new crossings, the new cells in the filter region, the two-copy
 ring and shift mode. The findings are listed below. The clear timing, the
 register count, the idle snapshot and the read bound were found correct.
+E8 and E9 were found after release 1.1, while the clip cases testbench was
+written.
 
 .. list-table::
    :header-rows: 1
@@ -391,8 +393,10 @@ register count, the idle snapshot and the read bound were found correct.
      - medium
      - The write wins, as it does for cfg_dirty, so the following transfer
        carries the clear. Stated in the specification, section 2.4.
-     - not simulated, because the testbench cannot place a write on the
-       edge that starts a transfer (RTL reading only)
+     - clip cases, write_on_start (the write is timed from read-only
+       probes of RTL names, so the case runs on the RTL only). RTL variants
+       in which the start wins, or in which the starting transfer takes the
+       request, fail it
    * - E3
      - The clear was tied to the first word that leaves with the captured
        SUB_EN. In idle no word leaves, so the clear had no defined time,
@@ -401,8 +405,10 @@ register count, the idle snapshot and the read bound were found correct.
      - The clear acts on the third clk_smp edge after the capture, with or
        without valid words. A read 32 ring_clk cycles after RSTAT shows
        CFG_BUSY = 0 shows the clear.
-     - clip (word W found at the ports in six trials, clear in mid-traffic).
-       The read bound after CFG_BUSY is not simulated.
+     - clip (word W found at the ports in six trials, clear in mid-traffic),
+       clip cases, read_bound (a read 32 ring_clk cycles after the header of
+       the RSTAT read that shows CFG_BUSY = 0, with every gate closed and in
+       traffic). A variant whose clear waits for a valid word fails it
    * - E4
      - The plan added flops without saying whether they shift, and either
        reading breaks a check or the requirement that every flop shifts.
@@ -418,7 +424,10 @@ register count, the idle snapshot and the read bound were found correct.
      - The row says that the clear acts again before the first accepted
        word reaches the flags, and the reset section says that the engine
        captures the unchanged bundle once more.
-     - documents only, not simulated
+     - clip cases, conv_reset (16 reset times around the transfer). The
+       ports bound the repeated clear only to before the first clip the
+       testbench can place, 32 to 62 words after the first accepted word, so
+       a variant that does not clear again passes it
    * - E6
      - In manual mode a clear request starts a transfer, which builds a tap
        set and counts TAPSETS, and the interface specification did not say so.
@@ -431,6 +440,23 @@ register count, the idle snapshot and the read bound were found correct.
      - low
      - The sentence is limited to the RW registers.
      - documents only
+   * - E8
+     - After rst_n ends, the converter domains run on the reset values
+       (SUB_EN = 1) until the transfer that follows is captured, 31 clk_smp
+       cycles in one probe. A word accepted then can leave with SUB_EN = 1
+       while CTRL holds 0, and its residual clips count. The transfer section
+       said that the copies always equal what a ring read returns.
+     - low
+     - The interface specification, section 6, gives the window. Release
+       1.0 behaves the same way.
+     - RTL reading and a probe in the clip cases testbench, not checked at
+       the ports
+   * - E9
+     - The specification did not say whether a write of 0 to CLIP_CLR
+       cancels a pending request. The RTL keeps it.
+     - low
+     - Stated in the interface specification, section 5.1.
+     - RTL reading, not simulated
 
 
 5. Other runs

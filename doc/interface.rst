@@ -296,8 +296,8 @@ A write to CLIP_CLR with bit 0 set requests a clear. Like any configuration
 write it starts a transfer (section 6), and the clear is carried by the first
 transfer that starts after the write. Requests made before that transfer
 starts give one clear. CLIP_CLR reads as 0, and the response to a write
-carries bit 0 of the value written. A write with bit 0 at 0 starts a transfer
-and requests nothing.
+carries bit 0 of the value written. A write with bit 0 at 0 starts a transfer,
+requests nothing and leaves a pending request in place.
 
 The clear takes effect on the third clk_smp edge after the clk_q edge on
 which the engine captures the transfer that carries it, whether or not valid
@@ -337,8 +337,11 @@ before the reset.
 A write to a configuration register updates the ring register at once and
 starts a transfer of the whole configuration to the converter domains. A
 transfer also starts when the ring reset ends and when the ring domain sees
-the converter reset end, so the copies of the RW registers always equal what
-a ring read returns.
+the converter reset end, so the copies of the RW registers equal what a ring
+read returns once that transfer is captured. After rst_n ends, the converter
+domains run on the reset values of section 5 until the capture, a few tens of
+clk_smp cycles later (31 in the clip cases testbench), so words accepted in
+that time leave with SUB_EN = 1 whatever CTRL holds.
 
 The transfer is a four-phase handshake. When a transfer starts, the ring loads
 the configuration bundle, a register set of its own that holds until the next
