@@ -76,13 +76,45 @@ def logic_cells(def_file, width, height, columns, rows):
     return counts
 
 
+# Window lists saved by --json: a mapping of run to windows, or one with the
+# lists under "runs" beside a line that names the generator
+def saved_lists(path):
+    data = json.load(open(path))
+    if "runs" in data:
+        data = data["runs"]
+    lists = {}
+    for run, windows in data.items():
+        if not isinstance(windows, list) or not all(isinstance(w, list) and len(w) == 2 for w in windows):
+            raise SystemExit("drc_windows %s: %s is not a window list" % (path, run))
+        lists[run] = {tuple(window) for window in windows}
+    return lists
+
+
+# The windows of each run: a sign-off run's folder with its cut files, or a
+# JSON file of lists saved earlier
+def run_lists(runs, width, height):
+    lists = {}
+    for run in runs:
+        if os.path.isfile(run) and run.endswith(".json"):
+            for name, windows in saved_lists(run).items():
+                if name in lists:
+                    raise SystemExit("drc_windows %s: run %s is listed twice" % (run, name))
+                lists[name] = windows
+            continue
+        files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
+        if not files:
+            raise SystemExit("drc_windows %s: no window files" % run)
+        lists[run] = {window_of(path, width, height) for path in files}
+    return lists
+
+
 # How often each window came up in draws whose window lists were saved
 # (--json), against the logic cells it holds
 def frequency(lists, def_file, width, height, columns, rows):
     draws = {}
     for name in lists:
-        for run, windows in json.load(open(name)).items():
-            draws[run] = {tuple(window) for window in windows}
+        for run, windows in saved_lists(name).items():
+            draws[name + ":" + run] = windows
     counts = logic_cells(def_file, width, height, columns, rows)
     taken = {}
     for windows in draws.values():
@@ -102,7 +134,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--json", action="store_true", help="print the windows of each run as JSON")
     parser.add_argument("--frequency", action="store_true", help="runs are JSON window lists; count draws")
-    parser.add_argument("runs", nargs="+", help="output folders of sign-off runs with a drc check")
+    parser.add_argument("runs", nargs="+", help="output folders of sign-off runs with a drc check, "
+                        "or JSON window lists that --json wrote")
     args = parser.parse_args()
 
     width, height = die_size(args.def_file)
@@ -111,23 +144,19 @@ def main():
     rows = math.ceil(height / WINDOW_UM)
     if args.frequency:
         return frequency(args.runs, args.def_file, width, height, columns, rows)
+    lists = run_lists(args.runs, width, height)
     if args.json:
-        lists = {}
-        for run in args.runs:
-            files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
-            if not files:
-                print("drc_windows %s: no window files" % run, file=sys.stderr)
-                return 1
-            lists[run] = sorted(window_of(path, width, height) for path in files)
-        print(json.dumps(lists))
+        # One run a line, so that a change to a committed list shows as one line
+        print("{")
+        print(' "generated_by": %s,' % json.dumps("scripts/drc_windows.py --json " + " ".join(args.runs)))
+        print(' "runs": {')
+        lines = ['  %s: %s' % (json.dumps(run), json.dumps(sorted(windows))) for run, windows in lists.items()]
+        print(",\n".join(lines))
+        print(" }")
+        print("}")
         return 0
     covered = set()
-    for run in args.runs:
-        files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
-        if not files:
-            print("drc_windows %s: no window files" % run)
-            return 1
-        windows = {window_of(path, width, height) for path in files}
+    for run, windows in lists.items():
         covered |= windows
         print("drc_windows %-40s %3d windows" % (run, len(windows)))
     print("drc_windows covered %d of %d, unchecked %d" % (len(covered), total, total - len(covered)))
