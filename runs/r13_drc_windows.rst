@@ -129,3 +129,13 @@ the 14 windows that the command never drew for release 1.0.
 What stays open is the coverage itself. The command draws its windows, some
 windows never come up, and the time left ran out before the remaining
 drawable windows of either release were run.
+
+Correction
+==========
+
+Run 15 (runs/r15_drc_windows.rst) found that the command draws windows with
+many cells far more often than others, so the conclusion above that it never
+draws 14 windows does not hold: two of them were drawn and checked there. It
+also found that scripts/gds_changed_windows.py prints 59,979 differing
+instances for these layouts, vias included, not 1,050 cells; the 119 changed
+windows stand.

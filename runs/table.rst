@@ -28,4 +28,5 @@ cell area without taps and fill.
    12   0d41ade  release 1.1     +45.1       0    +9.2       0         0    9,071       r12_release_1_1
    13   various  DRC draws       n/a         n/a  n/a        n/a       0    n/a         r13_drc_windows
    14   b19d3e8  clip cases      n/a         n/a  n/a        n/a       n/a  n/a         r14_clip_cases
+   15   c40f427  DRC draws       n/a         n/a  n/a        n/a       0    n/a         r15_drc_windows
    ===  =======  ==============  ==========  ===  =========  ========  ===  ==========  =======================
