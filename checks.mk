@@ -53,7 +53,7 @@ eco1-ring-pair: eco1-src
 # ============================================================================
 
 # One run a case. Every case runs, and the failed ones are named at the end.
-ECO1_CLIP_CASES ?= several_clears ring_reset conv_reset read_bound write_on_start
+ECO1_CLIP_CASES ?= several_clears ring_reset conv_reset read_bound write_on_start zero_write
 
 .PHONY: eco1-clip-cases
 eco1-clip-cases: eco1-src

@@ -456,7 +456,13 @@ written.
        cancels a pending request. The RTL keeps it.
      - low
      - Stated in the interface specification, section 5.1.
-     - RTL reading, not simulated
+     - clip cases, zero_write (six trials in traffic, in which a write of 1
+       and then a write of 0 to CLIP_CLR reach the ring while the transfer
+       before the one that carries them runs. The clear acts at word W, and
+       a later clip is kept through a later write of 0). The request
+       is held pending by timing alone, since the write of 0 arrives three
+       ring_clk cycles after that transfer starts. No RTL variant that
+       cancels the request was run
 
 
 5. Other runs

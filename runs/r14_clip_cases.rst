@@ -92,5 +92,11 @@ Limits and findings
   a ring read. This is finding E8 of the design review, now stated in the
   interface specification, section 6.
 - Whether a write of 0 to CLIP_CLR cancels a pending request was not
-  specified. The RTL keeps the request (finding E9, RTL reading, not
-  simulated).
+  specified. The RTL keeps the request (finding E9), and the interface
+  specification now states it. A sixth case, zero_write, was added after
+  this run and passes on the same patched RTL in six trials. It writes 1 and
+  then 0 to CLIP_CLR while the transfer before the one that carries them
+  runs, and checks that the clear acts at word W and that a later clip is
+  kept through a later write of 0. The write of 0 reaches the ring
+  three ring_clk cycles after that transfer starts, so the request is held
+  pending by timing alone.
