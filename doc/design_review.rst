@@ -461,8 +461,9 @@ written.
        before the one that carries them runs. The clear acts at word W, and
        a later clip is kept through a later write of 0). The request
        is held pending by timing alone, since the write of 0 arrives three
-       ring_clk cycles after that transfer starts. No RTL variant that
-       cancels the request was run
+       ring_clk cycles after that transfer starts. An RTL variant in which
+       a write of 0 cancels the request fails the case in its first trial
+       (CLIP reads ff, 00 expected), and several_clears passes on it
 
 
 5. Other runs

@@ -100,3 +100,7 @@ Limits and findings
   kept through a later write of 0. The write of 0 reaches the ring
   three ring_clk cycles after that transfer starts, so the request is held
   pending by timing alone.
+  In a copy of the patched RTL in which a write of 0 to CLIP_CLR cancels the
+  request, zero_write failed in its first trial (``CLIP reads 00ff, 00
+  expected``) and several_clears passed, so only the new case tells the two
+  apart.
