@@ -29,4 +29,5 @@ cell area without taps and fill.
    13   various  DRC draws       n/a         n/a  n/a        n/a       0    n/a         r13_drc_windows
    14   b19d3e8  clip cases      n/a         n/a  n/a        n/a       n/a  n/a         r14_clip_cases
    15   c40f427  DRC draws       n/a         n/a  n/a        n/a       0    n/a         r15_drc_windows
+   16   2db32f4  DRC draws       n/a         n/a  n/a        n/a       0    n/a         r16_drc_windows
    ===  =======  ==============  ==========  ===  =========  ========  ===  ==========  =======================
