@@ -104,3 +104,17 @@ Limits and findings
   request, zero_write failed in its first trial (``CLIP reads 00ff, 00
   expected``) and several_clears passed, so only the new case tells the two
   apart.
+- Three weaknesses of these cases were found by reading the testbench after
+  zero_write was added, and no case was changed for them. In zero_write the
+  write of SUB_EN reaches the ring five ring_clk cycles after the transfer
+  in flight starts, one cycle of margin before that transfer ends, so a
+  ring that ran a little faster against the converter clock would move
+  SUB_EN, and with it the check at word W, to a later transfer. zero_write's
+  trials with SUB_EN rising place no clips around word W, so they show that
+  the clear acted (CLIP reads 00 after it) but not at which word. In
+  several_clears' trials with SUB_EN rising the words after the clear clip
+  in every phase, so CLIP reads ff before the clip of the step "clip after
+  the clear and a later transfer", and that step cannot fail there: a run
+  of several_clears alone at commit fcf84bf printed ``CLIP reads ff`` after
+  the clear and after that step in each of its three trials with SUB_EN
+  rising, and 00 then 20 or 02 in those with SUB_EN falling.
