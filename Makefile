@@ -23,12 +23,16 @@ export PNR_NETLIST   = $(NETLIST)
 export PNR_SDC       = $(SDC)
 export PNR_SDC_FUNC  = $(SDC_FUNC)
 export PNR_SDC_SHIFT = $(SDC_SHIFT)
+export PNR_GRADE
 
 # ------------------------------------------------------------ Stage inputs ---
 # A stage runs again when the content of its inputs changes. A stage reads
 # the previous database, and its DEF stands for it in the sum. The layout
 # constraints source the functional ones, so every constraint file counts.
-COMMON          := flow/settings.tcl flow/setup.tcl $(wildcard constraints/*.sdc)
+# A speed grade adds its settings file and its own constraint files
+PNR_GRADE       ?=
+GRADE_SDC_FILES ?=
+COMMON          := flow/settings.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(PNR_GRADE) $(GRADE_SDC_FILES)
 floorplan_INPUTS = $(COMMON) flow/floorplan.tcl flow/scan.tcl $(NETLIST) $(SDC)
 pdn_INPUTS       = $(COMMON) flow/pdn.tcl $(PNR)/floorplan.def
 place_INPUTS     = $(COMMON) flow/place.tcl flow/scan.tcl $(SDC) $(PNR)/pdn.def
@@ -116,6 +120,9 @@ runs/layout.png: $(PICTURE_DEF) flow/picture.tcl
 
 # ECO 1 on the release 1.0 database
 include eco1.mk
+
+# Speed grade F1250 from release 1.1's sources
+include f1250.mk
 
 # Continuous integration, sign-off and own checks
 include checks.mk

@@ -104,3 +104,10 @@ set drt_iterations       64
 # that sign-off's own extraction does not tip a net over (run 06 left one
 # net 2% over the 320 ps slew limit at SS).
 set eco_slew_margin      5
+
+# ------------------------------------------------------------- Speed grade ---
+# A speed grade keeps its own settings in one file, which replaces the values
+# above where it names them. Release 1.0 names none.
+if {[info exists ::env(PNR_GRADE)] && $::env(PNR_GRADE) ne ""} {
+  source $::env(PNR_GRADE)
+}

@@ -20,6 +20,9 @@ OPENROAD=${OPENROAD:-openroad}
 PYTHON=${PYTHON:-python3}
 CORNERS="SS TT"
 LIMIT=15
+# The bench runs at its default clk_smp period unless one is named, as a
+# speed grade does (POWER_PERIOD_NS=0.8)
+PERIOD=${POWER_PERIOD_NS:+"+period_ns=$POWER_PERIOD_NS"}
 
 fail() {
   echo "idle_power_ratio_pct - limit $LIMIT FAIL ($*)"
@@ -88,7 +91,7 @@ simulate() {
   local test=$1
   local log=$BUILD/$test.log
   $SIM_RUN $SIM_NETLIST_FLAGS $start -f "$BUILD/files.f" --top alkalurops_cal_tb \
-    --seed "$SEED" +test=$test > "$log" 2>&1
+    --seed "$SEED" +test=$test $PERIOD > "$log" 2>&1
   local status=$?
   grep -q '^BENCH PASS' "$log" || fail "$test run does not pass on the netlist, see $log"
   [ $status -eq 0 ] || fail "$test run exited with $status, see $log"
@@ -105,7 +108,7 @@ simulate() {
   activity=${activity//\{from_ps\}/$((from * 1000))}
   rm -f "$saif"
   $SIM_RUN $SIM_NETLIST_FLAGS $start -f "$BUILD/files.f" --top alkalurops_cal_tb \
-    --seed "$SEED" +test=$test +power_to_ps=$((to * 1000)) $activity > "$BUILD/$test.activity.log" 2>&1
+    --seed "$SEED" +test=$test $PERIOD +power_to_ps=$((to * 1000)) $activity > "$BUILD/$test.activity.log" 2>&1
   grep -q '^POWER window ends' "$BUILD/$test.activity.log" && [ -s "$saif" ] \
     || fail "$test activity run gave no activity, see $BUILD/$test.activity.log"
   "$PYTHON" scripts/saif_pins.py --netlist "$NETLIST" --scope alkalurops_cal_tb/dut \
