@@ -908,3 +908,230 @@ At 0.63 V the macros draw about 22.5 mA. The standard-cell power comes from
 the activity of the sustained testbench run. SLVT is at most 32% of the
 instances and LVT is unrestricted. LVT is the default, and SLVT is used only
 where timing repair needs it.
+
+
+11. Speed grade F1250
+=====================
+
+11.1 Targets
+------------
+
+F1250 pairs the block with a 5 GS/s converter: the same eight-way
+interleave and four samples a cycle, with clk_smp at 1.25 GHz. It is a
+drop-in for release 1.1 in the SoC and keeps release 1.1's function bit for
+bit, the clip flags included. The requirements of the block hold with the
+changes below and no others.
+
+=========================================  ==============================  ==============================
+Item                                       Release 1.1                     F1250
+=========================================  ==============================  ==============================
+clk_smp, clk_h, clk_q                      1.0, 2.0, 4.0 ns                0.8, 1.6, 3.2 ns
+hop_clk at the pin                         4.0 ns, high 2.0 ns             3.2 ns, high 1.6 ns
+Setup uncertainty, 3% of each period       30, 60, 120 ps                  24, 48, 96 ps
+Throughput                                 4000 MS/s                       5000 MS/s
+Macro power at SS                          1.2, 1.5, 0.8 mW                1.5, 1.875, 1.0 mW
+=========================================  ==============================  ==============================
+
+Unchanged: hold uncertainty 8 ps; SS 0.63 V 100 C with 5% OCV for setup,
+hold at FF too; the port figures (converter data 450 ps in, 500 ps out to
+the channelizer, hop_idx 1.8 ns at the pin, ring 4.5 ns); skew 80 ps within
+each domain and over every crossing pair; insertion at most 350 ps on
+clk_smp and 420 ps on the divided clocks; the loop limit of 14 clk_smp
+cycles; the seven-cycle latency from adc to chz, since the SoC's
+channelizer is not changed; the idle ratio of 15% at SS; SLVT at most 32% of
+instances; the block's 1.5% share of static IR drop per rail; the outline
+(185.06 x 123.66 um), the signal pins, their layers and order, and the M9
+supply pins; both modes, eight scan chains in which every flop shifts, and
+two copies on one ring. ring_clk and tst_clk stay at 100 MHz.
+
+11.2 Starting point
+-------------------
+
+Release 1.1's sign-off at 1.0 GHz puts its worst paths in three places:
+
+- clk_smp, the filter's partial products (u_fir.lane_tap to part_low, E2 to
+  E3) at +45 ps, and tone stage 1 (u_fir.m1_grp to u_sub.i_high, E3 to E4)
+  at +48 ps. With 30 ps of uncertainty that is about 925 ps of path
+  including clock skew, against 776 ps at 800 ps: 149 ps, or 16%, too long
+  in the cells that release 1.1 used (2.5% SLVT).
+- clk_h, the demodulators' estimate update (u_demod2.in_e to est_q) at
+  +229 ps of 2.0 ns: about 1711 ps of path against 1552 ps at 1.6 ns, 159 ps
+  too long.
+- clk_q, with hundreds of ps to spare at 4.0 ns.
+
+The cells can give most of that back: an SLVT cell is about a fifth faster
+than its LVT twin at SS, so 149 ps of a 925 ps path is in reach if most cells
+on the few paths that miss become SLVT. Whether that holds after the clock
+tree and routing, and what it costs in leakage, was measured before any
+change to the RTL. Run 17 is release 1.1's RTL (ECO 1's sources without a
+change) taken through the release flow and its settings, unchanged, with the
+grade's constraints (commit c80761e). Its sign-off timing groups (slack,
+electrical and clocks only) gave:
+
+=========================  ========  ============================================  ==========
+Group                      Slack     Worst path                                    Stage
+=========================  ========  ============================================  ==========
+clk_smp                    +18.0 ps  u_sub.q_low to q_sin                          tone, E5
+clk_smp, 2nd and 3rd       +19.1 ps  u_fir.part_low to product                     E3 to E4
+                           +23.3 ps  u_fir.m1_grp to u_sub.q_high                  E3 to E4
+clk_h                      +65.9 ps  u_demod1.in_e to est_q                        estimate
+clk_q                      +174.7    u_fir.commit_ack to u_tap_build.tapsets       taps
+hop_clk (hop_idx)          +1026 ps  u_hop_seq.hop_idx to the pin                  port
+ring bounds (max delay)    +590 ps   u_ring.cfg_bundle to u_engine.cfg             crossing
+Hold, FF                   +8.3 ps
+=========================  ========  ============================================  ==========
+
+The layout flow's own timing ended at +12.0 ps setup and +8.3 ps hold. After
+placement 14.9% of the instances were SLVT; the sizing before detailed
+routing gave most of it back, and the routed layout holds 3,949 SLVT cells of
+64,818 (6.1%). The clock report on its SS parasitics gave insertion of
+311.0 ps on clk_smp, 304.7 ps on clk_h and 328.9 ps on clk_q, skew of
+32.7 ps within clk_smp and 50.2 ps at most over a crossing pair, and hop_clk
+high for 1531.8 ps and low for 1530.8 ps at SS.
+
+11.3 Budget by clock group
+--------------------------
+
+Each group's budget is its period less the setup uncertainty. The table
+gives release 1.1's path, what the grade needs, run 17's slack and where
+the difference comes from.
+
+=====================  =======  ==========  ========  =========  ==========================================
+Group                  Budget   1.1 path    Short by  Run 17     Taken from
+=====================  =======  ==========  ========  =========  ==========================================
+clk_smp datapath       776 ps   925 ps      149 ps    +18.0 ps   cells: SLVT on the paths that miss,
+                                                                 after the tree (section 11.5)
+clk_h demodulators     1552 ps  1711 ps     159 ps    +65.9 ps   cells, as above
+clk_q engine           3104 ps  not taken   none      +174.7 ps  nothing
+clk_smp, clk_h, clk_q  776 ps   in the      as their  in the     cells; every crossing edge pair is one
+crossings                       groups      group     groups     clk_smp period apart, as in release 1.1
+ring to converter      800 ps   not taken   none      +590 ps    the bound becomes one clk_smp period
+converter to ring      3200 ps  not taken   none      met        the bound becomes one clk_q period
+hop_idx at the pin     1400 ps  not taken   none      +1026 ps   the 1.8 ns stands; hold needs delay cells
+=====================  =======  ==========  ========  =========  ==========================================
+
+"Not taken" marks a figure that release 1.1's records do not give; run 17
+shows those groups with room at 800 ps.
+
+The clk_smp, clk_h and clk_q edges that face each other across a crossing
+are one clk_smp period apart, because clk_h and clk_q rise with clk_smp:
+every crossing is a single-cycle path of 800 ps, timed in the group of its
+capture clock. There is no multicycle path, at either grade.
+
+The ring bounds keep their reasons (section 5.3) at the new periods. A
+ring-to-converter path ends at a synchronizer's first stage or at the
+configuration copy, which the engine loads two clk_smp edges after the
+request, 1.6 ns at this grade, so 800 ps keeps the bundle ahead of its
+request. A converter-to-ring path ends at a synchronizer or at the status
+copy, which the ring loads two ring_clk edges (20 ns) after the request, so
+one clk_q period, 3.2 ns, keeps the bundle well inside that.
+
+11.4 What the RTL takes
+-----------------------
+
+The RTL takes nothing; the grade has no RTL patch. The reasons, against the
+three changes that were open:
+
+- Re-balancing within the seven datapath stages: the two worst clk_smp
+  stages at 800 ps, tone stage 2 into q_sin (E5) and the products at E4,
+  stand within 5 ps of each other in run 17, so moving logic from one into
+  the other gains nothing, and the seven-cycle latency from adc to chz
+  leaves no stage to add.
+- A stage in the loop: the loop uses 10 of its 14 cycles (section 2.3), so a
+  stage in the demodulator would fit, but clk_h met with +65.9 ps in run 17.
+- Moving the group select earlier: the estimate copy that m1_grp selects
+  for tone stage 1 could be chosen a stage earlier, which takes one 2:1
+  multiplexer (about 15 ps at SS) off u_fir.m1_grp to u_sub.q_high. That
+  path is 5 ps behind the worst, which it would not move.
+
+An RTL change would also take the grade off release 1.1's proofs and
+benches: with no patch, the grade's RTL is release 1.1's, its function is
+1.1's bit for bit by construction, the model and vectors are release 1.1's,
+and the locked bench and the clip cases run on the same text. If the
+grade's sign-off misses clk_smp, the attempts, in order, are: a larger
+SLVT share under the same policy; the early group select above; then moving
+the upper partial products of the filter's multiply from E3 into E4, where
+the products stage has the adder tree only.
+
+ECO 1's logic is taken as it is, not with the smaller fix for finding E1
+(section 2.4 and the design review): the smaller fix, an acknowledge that
+resets to 1, makes the engine drop a held request during a ring reset, so
+the first status transfer after the reset starts at another time than in
+release 1.1, and the grade would no longer be 1.1 bit for bit at the ring.
+The fix would save logic on about 550 flops of the ring's status copy, but
+no flop, and the grade's timing does not need the area.
+
+11.5 What the cells take
+------------------------
+
+The threshold voltage is assigned by stage, on one criterion: a cell is
+SLVT only while a setup path through it at SS would miss its margin in LVT.
+
+=========================  ==========================================================================
+Stage                      Threshold voltage
+=========================  ==========================================================================
+synthesis                  LVT only, as release 1.1
+placement                  setup repair may swap cells on failing paths to SLVT (ideal clocks)
+clock tree                 flops, clock gates and clock buffers stay LVT; the repair after the tree
+                           sizes all cells together and may swap either way
+hold repair, every stage   delay cells and hold buffers are LVT (run 17: all 3,674 hold buffers)
+routing                    setup repair as after the tree
+ECO stage (recovery)       every SLVT cell whose worst setup slack through it stays at or above the
+                           recovery margin in LVT goes back to LVT, from the most slack to the least,
+                           on the routed layout's extracted parasitics; a swap between twins moves no
+                           cell and no wire, and only lowers hold risk
+=========================  ==========================================================================
+
+The flow reports the SLVT count, its share and the leakage of each flavor at
+SS after each stage (reports/vt.rpt). The recovery margin is 15 ps, about
+2% of the clk_smp period: the trial of the recovery on run 17's routed layout
+took 3,109 of its 3,944 SLVT cells back to LVT, from 6.1% to 1.3% of the
+instances, and left the worst slack as it was.
+
+Leakage and the idle ratio: at SS an LVT cell of the block leaks about
+10.7 nW on average and an SLVT cell about 40 nW (run 17), four times as much
+here, where the SLVT cells are the larger drivers; the kit's own tables give
+about six times for the same cell. Release 1.1 leaked 0.67 mW at SS
+(2.5% SLVT) of its 1.69 mW idle and 16.35 mW full load, so its idle
+dynamic power was about 1.02 mW and its full-load dynamic power about
+15.7 mW. Both scale with the clock to 1.28 and 19.6 mW at 1.25 GHz. The
+ratio is then (1.28 + L) / (19.6 + L) for a leakage L, which stays under 15%
+for L up to 1.95 mW. At the 32% SLVT limit (about 20,000 cells) L is about
+1.25 mW and the ratio about 12%, so the SLVT limit binds before the idle
+ratio does, and with the recovery (L about 0.72 mW) the ratio is about 10%.
+
+11.6 Floorplan and clock tree
+-----------------------------
+
+The outline, the macro places, the pins and the grid are release 1.1's. The
+grade's netlist is larger by the cells that sizing and repair add at the
+faster clock, so the starting utilization follows from the outline and is
+reported by the floorplan check; the floorplan stops above 60% (section 8).
+The clock tree is built as in release 1.1 (section 5.4), with LVT buffers on
+M5 to M7. Run 17's insertion of 311 ps on clk_smp leaves 39 ps under the
+350 ps limit. The 80 ps skew split of section 5.4 stands, since its shares
+are fixed picoseconds and the 5% derate acts on branches of the same length.
+
+11.7 Hold, pulse widths and the forwarded clock
+-----------------------------------------------
+
+Hold is repaired at FF against the same 10 ps flow margin. SLVT cells are
+faster at FF too, so a short path that runs through SLVT cells loses hold
+slack; the recovery gives cells back to LVT, which only adds hold slack, and
+the hold buffers are LVT. Run 17 ended at +8.3 ps at FF.
+
+hop_clk stays a register output, high for two clk_smp periods: 1.6 ns of
+3.2 ns. hop_idx is launched by clk_q registers on the edge that hop_clk also
+rises from, and is due 1.8 ns before the next hop_clk edge at the pin, which
+leaves 1.4 ns for the clock-to-output path less the pin's lag; run 17 met it
+with +1026 ps. The hold check of hop_idx needs delay cells, as in release
+1.1 (section 5.1). The tone generator samples an index that lasts a whole hop,
+so the shorter hop_clk period does not change what it reads.
+
+11.8 Latency and throughput
+---------------------------
+
+With no RTL change the datapath keeps its edges (section 2.2): seven clk_smp
+cycles from adc to chz, 5.6 ns at this grade, and four samples a cycle,
+5000 MS/s. The loop keeps its 10 cycles (section 2.3), 8.0 ns. The locked
+testbench measures both at the grade's period.
