@@ -32,7 +32,7 @@ export PNR_GRADE
 # A speed grade adds its settings file and its own constraint files
 PNR_GRADE       ?=
 GRADE_SDC_FILES ?=
-COMMON          := flow/settings.tcl flow/setup.tcl $(wildcard constraints/*.sdc) $(PNR_GRADE) $(GRADE_SDC_FILES)
+COMMON          := flow/settings.tcl flow/setup.tcl flow/vt.tcl $(wildcard constraints/*.sdc) $(PNR_GRADE) $(GRADE_SDC_FILES)
 floorplan_INPUTS = $(COMMON) flow/floorplan.tcl flow/scan.tcl $(NETLIST) $(SDC)
 pdn_INPUTS       = $(COMMON) flow/pdn.tcl $(PNR)/floorplan.def
 place_INPUTS     = $(COMMON) flow/place.tcl flow/scan.tcl $(SDC) $(PNR)/pdn.def

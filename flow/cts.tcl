@@ -304,7 +304,7 @@ report_clock_skew
 
 # --------------------------------------------------------------- Repair ---
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement
 
@@ -325,7 +325,7 @@ read_sdc -mode shift $::env(PNR_SDC_SHIFT)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts [format "Shift hold before repair: %.1f ps" [sta::worst_slack -min]]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement
 estimate_parasitics -placement

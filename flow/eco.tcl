@@ -36,6 +36,13 @@ proc load_parasitics {} {
 load_parasitics
 report_stage eco_before
 
+# SLVT cells with slack to spare go back to LVT, a swap of twins on the
+# routed layout that moves no cell or wire
+if {$vt_recover_margin ne ""} {
+  vt_recover $vt_recover_margin
+  report_stage eco_recovered
+}
+
 # ------------------------------------------------------------------ Round ---
 # A clean database passes through unchanged, so that a round never costs
 # routing quality where there is nothing to mend.
@@ -60,7 +67,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 
 # Only new and resized cells may move while the rest keep their sites
 set changed {}

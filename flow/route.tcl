@@ -16,7 +16,7 @@ global_route -verbose -congestion_iterations 100 \
 estimate_parasitics -global_routing
 report_stage route_global
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement
 global_route -start_incremental

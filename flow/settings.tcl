@@ -69,6 +69,7 @@ set scan_buffer          BUFx4_ASAP7_75t_L
 set mode_buffer          BUFx4f_ASAP7_75t_L
 set setup_margin         0.0
 set hold_margin          10.0
+set hold_dont_use        {}
 
 # -------------------------------------------------------------- Clock tree ---
 set clock_buffers        {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -104,6 +105,12 @@ set drt_iterations       64
 # that sign-off's own extraction does not tip a net over (run 06 left one
 # net 2% over the 320 ps slew limit at SS).
 set eco_slew_margin      5
+
+# ------------------------------------------------------- Threshold voltage ---
+# Per-stage report of the SLVT share and leakage, and the margin above which
+# the ECO stage gives SLVT cells back to LVT; release 1.0 uses neither.
+set vt_report            0
+set vt_recover_margin    {}
 
 # ------------------------------------------------------------- Speed grade ---
 # A speed grade keeps its own settings in one file, which replaces the values

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] vt.tcl]
 
 set build   $::env(PNR_BUILD)
 set netlist $::env(PNR_NETLIST)
@@ -75,6 +76,21 @@ proc save_stage {stage} {
   global build
   write_db  $build/$stage.odb
   write_def $build/$stage.def
+  if {$::vt_report} {
+    vt_report $stage
+  }
+}
+
+# Hold repair, with the cells that hold buffers and sizing must not use
+proc repair_hold {} {
+  global hold_margin hold_dont_use
+  if {$hold_dont_use ne ""} {
+    set_dont_use $hold_dont_use
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  if {$hold_dont_use ne ""} {
+    unset_dont_use $hold_dont_use
+  }
 }
 
 proc report_stage {stage} {

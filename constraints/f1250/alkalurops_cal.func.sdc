@@ -25,8 +25,8 @@ set_case_analysis 0 [get_ports scan_en]
 create_clock -name clk_smp -period 800 [get_ports clk_smp]
 
 # clk_h (1.6 ns) and clk_q (3.2 ns) are clk_smp pulses that their root gates
-# pass on every second and every fourth edge, high for the first clk_smp
-# period. Both rise with clk_smp, and clk_q rises with clk_h.
+# pass on every second and every fourth edge, high for the 400 ps of one
+# clk_smp pulse. Both rise with clk_smp, and clk_q rises with clk_h.
 create_generated_clock -name clk_h -source [get_ports clk_smp] -edges {1 2 5} \
   [get_pins u_clocks.u_h_gate.u_icg/GCLK]
 create_generated_clock -name clk_q -source [get_ports clk_smp] -edges {1 2 9} \
