@@ -10,14 +10,18 @@ PARASITICS     ?= $(SIGNOFF_OUT)/$(DESIGN)/parasitics
 # Reference model
 # ============================================================================
 
-.PHONY: model-test eco1-model-test
+.PHONY: model-test eco1-model-test f1250-model-test
+model_test = cd $(1) && $(PYTHON) -m pytest -q -p no:cacheprovider model && $(PYTHON) model/gen_cases.py --check
+
 model-test:
-	$(PYTHON) -m pytest -q -p no:cacheprovider model
-	$(PYTHON) model/gen_cases.py --check
+	$(call model_test,.)
 
 eco1-model-test: eco1-src
-	cd $(ECO1_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
-	cd $(ECO1_SRC) && $(PYTHON) model/gen_cases.py --check
+	$(call model_test,$(ECO1_SRC))
+
+# The grade's model and vectors, with its patches applied
+f1250-model-test: f1250-src
+	$(call model_test,$(F1250_SRC))
 
 # ============================================================================
 # Function: lock, design, testbench, coverage and mutants on the RTL
@@ -32,9 +36,13 @@ function:
 # ECO 1: the same checks on the patched copy of the sources
 ECO1_CONFIG ?= signoff/$(DESIGN)_eco1.toml
 
-.PHONY: eco1-function
+.PHONY: eco1-function f1250-function
 eco1-function: eco1-src
 	signoff run $(ECO1_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/eco1_function
+
+# F1250: the grade's sources, with the bench at its clk_smp period
+f1250-function: f1250-src
+	signoff run $(F1250_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/f1250_function
 
 # ============================================================================
 # Two copies in series on one ring
@@ -44,9 +52,14 @@ eco1-function: eco1-src
 ring-pair:
 	$(SIM_RUN) -f tb/ring_pair.f --top ring_pair_tb --seed 1
 
-.PHONY: eco1-ring-pair
+.PHONY: eco1-ring-pair f1250-ring-pair
 eco1-ring-pair: eco1-src
 	$(SIM_RUN) -f $(ECO1_SRC)/tb/ring_pair.f --top ring_pair_tb --seed 1
+
+# The two-node bench drives clk_smp at 1.0 ns, which it takes from no
+# argument, so the grade's sources run at that period
+f1250-ring-pair: f1250-src
+	$(SIM_RUN) -f $(F1250_SRC)/tb/ring_pair.f --top ring_pair_tb --seed 1
 
 # ============================================================================
 # Clip clear cases on the patched copy
@@ -55,12 +68,18 @@ eco1-ring-pair: eco1-src
 # One run a case. Every case runs, and the failed ones are named at the end.
 ECO1_CLIP_CASES ?= several_clears ring_reset conv_reset read_bound write_on_start zero_write
 
-.PHONY: eco1-clip-cases
-eco1-clip-cases: eco1-src
-	@failed=; for name in $(ECO1_CLIP_CASES); do \
-	  $(SIM_RUN) -f $(ECO1_SRC)/tb/clip_cases.f --top clip_cases_tb --seed 1 +case=$$name || failed="$$failed $$name"; \
+.PHONY: eco1-clip-cases f1250-clip-cases
+clip_cases = failed=; for name in $(ECO1_CLIP_CASES); do \
+	  $(SIM_RUN) -f $(1)/tb/clip_cases.f --top clip_cases_tb --seed 1 +case=$$name || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "clip cases failed:$$failed"; exit 1; fi
+
+eco1-clip-cases: eco1-src
+	@$(call clip_cases,$(ECO1_SRC))
+
+# The clip cases drive clk_smp at 1.0 ns, as the two-node bench does
+f1250-clip-cases: f1250-src
+	@$(call clip_cases,$(F1250_SRC))
 
 # ============================================================================
 # Early constraints check on the placed design of the CI flow
@@ -88,6 +107,7 @@ OWN_PARASITICS ?= $(PARASITICS)
 OWN_SOURCES    ?= .
 OWN_BUILD      ?= build
 OWN_LAYOUT     ?= $(OWN_PNR)/final.def
+OWN_FLOORPLAN  ?= $(PNR)/floorplan.def
 
 four-state:
 	FOUR_STATE_SOURCES=$(OWN_SOURCES) FOUR_STATE_BUILD=$(OWN_BUILD)/four_state scripts/four_state.sh
@@ -115,7 +135,7 @@ slvt-share: $(OWN_LAYOUT)
 
 # Outline, macros, taps, pins, chains and routing layers of the final layout
 layout-check: $(OWN_LAYOUT)
-	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(PNR)/floorplan.def \
+	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(OWN_FLOORPLAN) \
 	  --placed $(OWN_PNR)/final.def --routed $(OWN_PNR)/final.def
 
 own-checks: four-state scan-shift clock-report power-ratio slvt-share layout-check
@@ -158,13 +178,16 @@ own-faults:
 # the flow are independent, so CI runs them side by side (make -j).
 .PHONY: ci
 ci: model-test function ci-flow equiv-ci early four-state ring-pair own-faults handoff-faults \
-    eco1-model-test eco1-function eco1-ring-pair eco1-clip-cases
+    eco1-model-test eco1-function eco1-ring-pair eco1-clip-cases \
+    f1250-model-test f1250-function
 
-# Sign-off: release 1.0 from a clean checkout to GDS and ECO 1 on its routed
-# database, the sign-off command at the release bars on each, the own checks
-# on 1.1's layout and its parasitics, then 1.1's hand-off folder, its check
-# and the comparison of its abstract with 1.0's. A release compares its
-# figures with runs/signoff.csv, which a run of its own writes (--record).
+# Sign-off: release 1.0 from a clean checkout to GDS, ECO 1 on its routed
+# database and the F1250 grade's own layout, the sign-off command at the
+# release bars on each, the own checks on 1.1's and the grade's layouts and
+# parasitics, then their hand-off folders, their checks and the comparison
+# of 1.1's abstract with 1.0's and of the grade's with 1.1's. A release
+# compares its figures with runs/signoff.csv, which a run of its own writes
+# (--record).
 SIGNOFF_FLAGS ?= --release
 ECO1_OUT      ?= $(SIGNOFF_OUT)/$(DESIGN)_eco1
 
@@ -173,8 +196,9 @@ ECO1_OUT      ?= $(SIGNOFF_OUT)/$(DESIGN)_eco1
 SIGNOFF_RUN = mkdir -p $(SIGNOFF_OUT) && flock $(SIGNOFF_OUT)/.lock signoff run
 
 .PHONY: signoff signoff-1.0 signoff-eco1 own-checks-eco1 handoff-checked
-signoff: signoff-1.0 signoff-eco1
+signoff: signoff-1.0 signoff-eco1 signoff-f1250
 	$(MAKE) -j4 own-checks-eco1 handoff-checked
+	$(MAKE) -j4 own-checks-f1250 handoff-f1250-checked
 
 signoff-1.0: final
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
@@ -203,3 +227,33 @@ compare-lef:
 	$(MAKE) $(HANDOFF)/$(DESIGN).lef
 	$(MAKE) $(HANDOFF_1_0)/$(DESIGN).lef HANDOFF=$(HANDOFF_1_0) HANDOFF_PNR=$(PNR) HANDOFF_LAYOUT=final
 	$(PYTHON) scripts/compare_lef.py $(HANDOFF_1_0)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef
+
+# ============================================================================
+# Speed grade F1250
+# ============================================================================
+
+F1250_OUT     ?= $(SIGNOFF_OUT)/$(DESIGN)_f1250
+HANDOFF_F1250 ?= build/handoff_f1250
+F1250_HANDOFF_VARS = HANDOFF=$(HANDOFF_F1250) HANDOFF_PNR=$(F1250_PNR) HANDOFF_LAYOUT=f1250-layout \
+                     SDC_FUNC=$(F1250_SDC_FUNC) SDC_SHIFT=$(F1250_SDC_SHIFT) \
+                     HANDOFF_NOTE=doc/handoff_note_f1250.rst HANDOFF_SMP_PERIOD=800
+
+.PHONY: signoff-f1250 own-checks-f1250 handoff-f1250-checked
+signoff-f1250:
+	$(MAKE) f1250-layout f1250-picture
+	$(SIGNOFF_RUN) $(F1250_CONFIG) $(SIGNOFF_FLAGS) --out $(F1250_OUT)
+
+# The clock report reads the grade's constraints, and the power ratio runs
+# the bench at its period
+own-checks-f1250:
+	$(MAKE) own-checks OWN_PNR=$(F1250_PNR) OWN_PARASITICS=$(F1250_OUT)/parasitics \
+	  OWN_SOURCES=$(F1250_SRC) OWN_BUILD=$(F1250) OWN_LAYOUT= OWN_FLOORPLAN=$(F1250_PNR)/floorplan.def \
+	  SDC_FUNC=$(F1250_SDC_FUNC) POWER_PERIOD_NS=0.8 POWER_SDC=$(F1250_SDC_FUNC)
+	$(MAKE) f1250-ring-pair f1250-clip-cases
+
+# The grade's abstract against 1.1's, whose outline, pins and order it keeps
+handoff-f1250-checked:
+	$(MAKE) $(F1250_HANDOFF_VARS) handoff
+	$(MAKE) $(F1250_HANDOFF_VARS) check-handoff
+	$(MAKE) $(HANDOFF)/$(DESIGN).lef
+	$(PYTHON) scripts/compare_lef.py $(HANDOFF)/$(DESIGN).lef $(HANDOFF_F1250)/$(DESIGN).lef

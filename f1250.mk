@@ -73,3 +73,12 @@ f1250-layout: f1250-syn
 
 f1250-ci-flow: f1250-syn
 	$(MAKE) --no-print-directory $(F1250_PNR_VARS) ci-flow
+
+F1250_PICTURE := runs/layout_f1250.png
+
+.PHONY: f1250-picture
+f1250-picture: $(F1250_PICTURE)
+
+$(F1250_PICTURE): $(F1250_PNR)/final.def flow/picture.tcl
+	PNR_PICTURE_DEF=$< PNR_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(F1250_PNR)/logs/picture.log

@@ -11,6 +11,7 @@ HANDOFF_WORK       ?= $(HANDOFF).work
 HANDOFF_CORNERS    ?= SS TT FF
 HANDOFF_SDC_CORNER ?= SS
 HANDOFF_NOTE       ?= doc/handoff_note.rst
+HANDOFF_SMP_PERIOD ?= 1000
 STA                ?= sta
 
 HANDOFF_DATABASE = $(HANDOFF_PNR)/final.odb $(HANDOFF_PNR)/final.v $(HANDOFF_PNR)/final.gds
@@ -91,7 +92,7 @@ $(HANDOFF)/model_check.rpt: $(HANDOFF_MODELS) $(HANDOFF_SPEFS) $(HANDOFF)/$(DESI
                             scripts/check_handoff.py scripts/handoff_timing.tcl
 	$(PYTHON) scripts/check_handoff.py compare --handoff $(HANDOFF) --corners $(HANDOFF_CORNERS) \
 	  --platform $(PLATFORM_DIR) --sta $(STA) --threads $(TOOL_THREADS) \
-	  --work $(HANDOFF_WORK)/compare --out $@
+	  --smp-period $(HANDOFF_SMP_PERIOD) --work $(HANDOFF_WORK)/compare --out $@
 
 # ---------------------------------------------------------------- Manifest ---
 $(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/check_handoff.py

@@ -37,15 +37,17 @@ ARCS = [
     (FORWARDED_CLOCK, "clk_smp", {"rising_edge"}),
 ]
 
-# Ports compared with flat timing: group, patterns, clock period in ps
+# Ports compared with flat timing: group, patterns, clock period in ps. The
+# converter's ports count in clk_smp periods, hop_idx in four of them.
+RING_PERIOD = 10000.0
 INPUT_GROUPS = [
-    ("adc", ["adc_data[*]", "adc_valid"], 1000.0),
-    ("ring_in", ["ring_in[*]"], 10000.0),
+    ("adc", ["adc_data[*]", "adc_valid"], 1),
+    ("ring_in", ["ring_in[*]"], None),
 ]
 OUTPUT_GROUPS = [
-    ("chz", ["chz_data[*]", "chz_valid"], 1000.0),
-    ("hop_idx", ["hop_idx[*]"], 4000.0),
-    ("ring_out", ["ring_out[*]"], 10000.0),
+    ("chz", ["chz_data[*]", "chz_valid"], 1),
+    ("hop_idx", ["hop_idx[*]"], 4),
+    ("ring_out", ["ring_out[*]"], None),
 ]
 
 # Figures, and the sign that makes a difference pessimistic
@@ -322,7 +324,8 @@ def port_timing(side, corner, options, work, wrapper):
                    "HANDOFF_NETLIST": os.path.join(handoff, DESIGN + ".v"),
                    "HANDOFF_SPEF": os.path.join(handoff, "%s_%s.spef" % (DESIGN, corner)),
                    "HANDOFF_MODEL": os.path.join(handoff, "%s_%s.lib" % (DESIGN, corner)),
-                   "HANDOFF_WRAPPER": wrapper}
+                   "HANDOFF_WRAPPER": wrapper,
+                   "HANDOFF_SMP_PERIOD": "%g" % options.smp_period}
     with open(TIMING_SCRIPT) as stream:
         script = stream.read()
     result = run_sta(script, options.sta, options.threads, environment)
@@ -341,11 +344,12 @@ def port_timing(side, corner, options, work, wrapper):
     return slacks
 
 
-def figures(slacks):
+def figures(slacks, smp_period):
     """{port: {figure: ps}} from the slacks at budgets of zero."""
     result = {}
     for groups, kind in ((INPUT_GROUPS, "input"), (OUTPUT_GROUPS, "output")):
-        for group, patterns, period in groups:
+        for group, patterns, periods in groups:
+            period = RING_PERIOD if periods is None else periods * smp_period
             for port in matching(slacks, patterns):
                 late, early = slacks[port]
                 if kind == "input":
@@ -373,8 +377,8 @@ def compare(options):
     rows = []
     summary = []
     for corner in options.corners:
-        flat = figures(timing["flat", corner])
-        model = figures(timing["model", corner])
+        flat = figures(timing["flat", corner], options.smp_period)
+        model = figures(timing["model", corner], options.smp_period)
         worst = None
         optimistic = None
         missing = []
@@ -668,6 +672,7 @@ def main():
     command.add_argument("--out", required=True, help="report file")
     command.add_argument("--threads", type=int, default=4)
     command.add_argument("--jobs", type=int, default=2, help="timer sessions side by side")
+    command.add_argument("--smp-period", type=float, default=1000.0, help="clk_smp period in ps")
 
     command = commands.add_parser("manifest", help="write the manifest to standard output")
     folder_options(command)

@@ -22,7 +22,8 @@ if {$side eq "flat"} {
 # Clocks
 # ============================================================================
 
-create_clock -name clk_smp  -period 1000  [get_ports clk_smp]
+set smp_period [expr {[info exists ::env(HANDOFF_SMP_PERIOD)] ? $::env(HANDOFF_SMP_PERIOD) : 1000}]
+create_clock -name clk_smp  -period $smp_period [get_ports clk_smp]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 if {$side eq "flat"} {
