@@ -12,7 +12,8 @@ Alkalurops-CAL specification, and no requirement was eased. A reading of the
 first full sign-off pass (run 06) found five more (F1 to F5), the bit-exact
 testbench found one (F6), and the clock plan that F1 changed was reviewed
 again before it was built (C1 to C6). The clip flags that release 1.1 adds
-were reviewed in the same way before they were built (E1 to E7).
+were reviewed in the same way before they were built (E1 to E7), and so was
+the speed grade F1250 (G1 to G7).
 
 Severity is high where the fault gives wrong data, a hang or a missed limit
 in normal use, and medium where it gives a wrong result that later sweeps
@@ -466,7 +467,91 @@ written.
        (CLIP reads ff, 00 expected), and several_clears passes on it
 
 
-5. Other runs
+5. Review of speed grade F1250
+==============================
+
+The F1250 section of the specification was reviewed by reading, against the
+requirements and the grade's targets, before the grade's layout was built.
+The cases worked were the loop latency with and without a new stage, the
+seven-cycle latency, each crossing and each ring bound at the new periods,
+hold at FF with SLVT cells, the idle ratio with the planned SLVT share, and
+the hop_clk duty and hop_idx window at 3.2 ns. The loop, the latency, the
+ring bounds, hold, the idle ratio's limit, the hop_clk figures of run 17, the
+clock tree figures and the IR drop scaled from release 1.1 (1.16% against
+1.5%) were found correct. The findings are listed below. None of them
+changes the grade's RTL, constraints or layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The fallback RTL changes missed the worst path. Moving the filter's
+       upper partial products into E4 loads u_fir.part_low to product,
+       +19.1 ps in run 17, with a multiply, so it fails by hundreds of ps,
+       and neither fallback touches the worst path, u_sub.q_low to q_sin
+       (E5, +18.0 ps).
+     - medium
+     - The fallbacks defer the additions that join the partial products
+       into the sums that follow (tone into E6, filter into the E5 tap sum),
+       each after the following stage's slack is read. No fallback was
+       needed (run 18).
+     - documents; slack (run 18)
+   * - G2
+     - The crossing budget of 776 ps holds only into clk_smp. A crossing
+       into clk_h or clk_q takes that clock's uncertainty (752 and 704 ps),
+       and the clk_q group's worst path in run 17 is such a crossing.
+     - low
+     - The budget is given per capture clock, and the clk_q row names the
+       crossing.
+     - documents; slack
+   * - G3
+     - The hop_idx budget was given as 1.4 ns, less the pin's lag. With
+       uncertainty it is 1304 ps, and the lag of the hop_clk pin adds to it,
+       since the output delay counts from the pin.
+     - low
+     - Stated as 1304 ps plus the pin's lag behind the clk_q tree.
+     - documents; slack (hop_clk group)
+   * - G4
+     - The leakage argument called the SLVT cells the larger drivers, while
+       the kit's tables give 6.3 to 6.4 times for every cell, so they were
+       smaller ones, and the ratio at the 32% limit was understated (12.7%
+       for such cells, 14.6% for average ones, not 12%).
+     - low
+     - Restated. The recovery keeps the share near 1%, far from either bound.
+     - power ratio (run 18)
+   * - G5
+     - The clock figures of the interface were not carried to the grade:
+       hop_clk high 1.6 ns and one low time of 0.8 to 3.2 ns after the phase
+       clear, clk_h and clk_q high 0.4 ns. The grade's constraints said that
+       clk_h and clk_q are high for one clk_smp period; they are high for
+       half of it.
+     - low
+     - The grade's figures are listed in the specification, section 11.7,
+       and the constraint comment is corrected.
+     - clock report (hop_clk high and low at SS and FF)
+   * - G6
+     - Section 5.3 gave one ring bound of 1.0 ns and no reasons, while the
+       constraints use 1.0 and 4.0 ns at release 1.1 and 0.8 and 3.2 ns at
+       the grade, with their reasons in comments only.
+     - low
+     - Section 5.3 gives both bounds and their reasons; section 11.3 gives
+       the grade's.
+     - documents; slack (path delay group)
+   * - G7
+     - Run 17 and the recovery trial, on which the section rests, had no
+       record.
+     - low
+     - Recorded as run 17 in the run table, with the trial of the recovery.
+     - runs/r17_f1250_trial.rst
+
+
+6. Other runs
 =============
 
 In the testbench of release 1.1 the runs latency and mu_min are one run,

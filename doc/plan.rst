@@ -638,8 +638,13 @@ to q), taps and the hop increment (q to dp and aon), and valid counts (dp to
 q). ring_clk is asynchronous to all other clocks. Its crossings carry the
 configuration and status bundles, each qualified by a four-phase handshake
 through two-flop synchronizers. Every path between ring_clk and a converter
-clock is bounded by set_max_delay -ignore_clock_latency of 1.0 ns with
-set_false_path -hold, not by clock groups.
+clock is bounded by set_max_delay -ignore_clock_latency with set_false_path
+-hold, not by clock groups. A ring-to-converter path ends at a synchronizer's
+first stage or at the configuration copy, which the engine loads two clk_smp
+edges after the request, so it is bounded by one clk_smp period (1.0 ns).
+A converter-to-ring path ends at a synchronizer or at the status copy, which
+the ring loads two ring_clk edges (20 ns) after the request, so it is
+bounded by one clk_q period (4.0 ns).
 
 5.4 Budget
 ----------
@@ -987,7 +992,9 @@ routing gave most of it back, and the routed layout holds 3,949 SLVT cells of
 64,818 (6.1%). The clock report on its SS parasitics gave insertion of
 311.0 ps on clk_smp, 304.7 ps on clk_h and 328.9 ps on clk_q, skew of
 32.7 ps within clk_smp and 50.2 ps at most over a crossing pair, and hop_clk
-high for 1531.8 ps and low for 1530.8 ps at SS.
+high for 1531.8 ps and low for 1530.8 ps at SS. The power ratio check on the
+same parasitics, with the bench at 800 ps, gave an idle ratio of 9.72% at SS
+(2.02 of 20.79 mW) and 4.68% at TT (1.13 of 24.15 mW).
 
 11.3 Budget by clock group
 --------------------------
@@ -1002,21 +1009,27 @@ Group                  Budget   1.1 path    Short by  Run 17     Taken from
 clk_smp datapath       776 ps   925 ps      149 ps    +18.0 ps   cells: SLVT on the paths that miss,
                                                                  after the tree (section 11.5)
 clk_h demodulators     1552 ps  1711 ps     159 ps    +65.9 ps   cells, as above
-clk_q engine           3104 ps  not taken   none      +174.7 ps  nothing
-clk_smp, clk_h, clk_q  776 ps   in the      as their  in the     cells; every crossing edge pair is one
-crossings                       groups      group     groups     clk_smp period apart, as in release 1.1
+clk_q engine           3104 ps  not taken   none      met        nothing
+crossings, dp to dp    776 ps   in the      as their  in the     cells; see below for the budget of
+dp to clk_h, clk_q     752, 704 groups      group     groups     each capture clock
 ring to converter      800 ps   not taken   none      +590 ps    the bound becomes one clk_smp period
 converter to ring      3200 ps  not taken   none      met        the bound becomes one clk_q period
-hop_idx at the pin     1400 ps  not taken   none      +1026 ps   the 1.8 ns stands; hold needs delay cells
+hop_idx at the pin     1304 ps  not taken   none      +1026 ps   the 1.8 ns stands; hold needs delay cells
 =====================  =======  ==========  ========  =========  ==========================================
 
 "Not taken" marks a figure that release 1.1's records do not give; run 17
 shows those groups with room at 800 ps.
 
-The clk_smp, clk_h and clk_q edges that face each other across a crossing
-are one clk_smp period apart, because clk_h and clk_q rise with clk_smp:
-every crossing is a single-cycle path of 800 ps, timed in the group of its
-capture clock. There is no multicycle path, at either grade.
+A crossing is timed in the group of its capture clock, with that clock's
+setup uncertainty. clk_h and clk_q rise with clk_smp, so a crossing between
+clk_smp and a divided clock has one clk_smp period, 800 ps, between the
+edges that face each other, and its budget is 776 ps into clk_smp, 752 ps
+into clk_h and 704 ps into clk_q. A crossing between clk_h and clk_q has
+1600 ps, and its budget is 1552 ps into clk_h and 1504 ps into clk_q. The
+worst clk_q path of run 17, u_fir.commit_ack to u_tap_build.tapsets at
++174.7 ps, is such a crossing from the datapath, against 704 ps; the
+engine's own paths have more room. There is no multicycle path, at either
+grade.
 
 The ring bounds keep their reasons (section 5.3) at the new periods. A
 ring-to-converter path ends at a synchronizer's first stage or at the
@@ -1049,9 +1062,17 @@ benches: with no patch, the grade's RTL is release 1.1's, its function is
 1.1's bit for bit by construction, the model and vectors are release 1.1's,
 and the locked bench and the clip cases run on the same text. If the
 grade's sign-off misses clk_smp, the attempts, in order, are: a larger
-SLVT share under the same policy; the early group select above; then moving
-the upper partial products of the filter's multiply from E3 into E4, where
-the products stage has the adder tree only.
+SLVT share under the same policy (a smaller recovery margin and SLVT left
+from placement on the worst stages); then the additions that join the two
+partial products, which end the worst stages, are deferred into the sums
+that follow them. The tone's q_low and q_high (E4) would reach tone stage
+2 (E5) unjoined, and E6 would add four operands instead of two; the
+filter's part_low and part_high (E3) would reach the tap sum (E5) through
+E4 unjoined, and E5 would add twice as many operands. Each needs the
+slack of its following stage read from the layout first, since it moves
+an adder into it. The early group select saves one multiplexer on
+m1_grp to q_high only, which is not the worst path, and is not among
+them.
 
 ECO 1's logic is taken as it is, not with the smaller fix for finding E1
 (section 2.4 and the design review): the smaller fix, an acknowledge that
@@ -1083,22 +1104,26 @@ ECO stage (recovery)       every SLVT cell whose worst setup slack through it st
 =========================  ==========================================================================
 
 The flow reports the SLVT count, its share and the leakage of each flavor at
-SS after each stage (reports/vt.rpt). The recovery margin is 15 ps, about
+SS after each stage (reports/vt_STAGE.rpt). The recovery margin is 15 ps, about
 2% of the clk_smp period: the trial of the recovery on run 17's routed layout
-took 3,109 of its 3,944 SLVT cells back to LVT, from 6.1% to 1.3% of the
+took 3,109 of the 3,944 SLVT cells that had 15 ps or more (of 3,949) back
+to LVT, from 6.1% to 1.3% of the
 instances, and left the worst slack as it was.
 
 Leakage and the idle ratio: at SS an LVT cell of the block leaks about
-10.7 nW on average and an SLVT cell about 40 nW (run 17), four times as much
-here, where the SLVT cells are the larger drivers; the kit's own tables give
-about six times for the same cell. Release 1.1 leaked 0.67 mW at SS
+10.7 nW on average and an SLVT cell about 40 nW (run 17). The kit's tables
+give 6.3 to 6.4 times the LVT twin's leakage for every SLVT cell, so the
+cells that became SLVT were smaller than the average, with LVT twins of
+about 6.3 nW. Release 1.1 leaked 0.67 mW at SS
 (2.5% SLVT) of its 1.69 mW idle and 16.35 mW full load, so its idle
 dynamic power was about 1.02 mW and its full-load dynamic power about
 15.7 mW. Both scale with the clock to 1.28 and 19.6 mW at 1.25 GHz. The
 ratio is then (1.28 + L) / (19.6 + L) for a leakage L, which stays under 15%
-for L up to 1.95 mW. At the 32% SLVT limit (about 20,000 cells) L is about
-1.25 mW and the ratio about 12%, so the SLVT limit binds before the idle
-ratio does, and with the recovery (L about 0.72 mW) the ratio is about 10%.
+for L up to 1.95 mW. At the 32% SLVT limit (about 20,700 cells) L is about
+1.39 mW and the ratio 12.7% if the SLVT cells are as small as run 17's,
+and L is about 1.88 mW and the ratio 14.6% if they are average cells, so the
+SLVT limit and the idle ratio bind at about the same share. With the
+recovery (L about 0.72 mW) the ratio is about 10%.
 
 11.6 Floorplan and clock tree
 -----------------------------
@@ -1122,11 +1147,25 @@ the hold buffers are LVT. Run 17 ended at +8.3 ps at FF.
 
 hop_clk stays a register output, high for two clk_smp periods: 1.6 ns of
 3.2 ns. hop_idx is launched by clk_q registers on the edge that hop_clk also
-rises from, and is due 1.8 ns before the next hop_clk edge at the pin, which
-leaves 1.4 ns for the clock-to-output path less the pin's lag; run 17 met it
-with +1026 ps. The hold check of hop_idx needs delay cells, as in release
+rises from, and is due 1.8 ns before the next hop_clk edge at the pin. That
+leaves 3200 - 1800 - 96 = 1304 ps for the clock-to-output path, plus the lag
+of the hop_clk pin behind the clk_q tree, since the output delay counts from
+the pin (run 17: the pin at 428 to 495 ps against 329 ps of clk_q insertion,
+about 100 ps more). Run 17 met it with +1026 ps. The hold check of hop_idx needs delay cells, as in release
 1.1 (section 5.1). The tone generator samples an index that lasts a whole hop,
 so the shorter hop_clk period does not change what it reads.
+
+The clock figures of sections 5.1 and 6 and of the interface specification
+scale with clk_smp at this grade, as listed below.
+
+=====================================  ===============  ===============
+Figure                                 Release 1.1      F1250
+=====================================  ===============  ===============
+hop_clk frequency                      250 MHz          312.5 MHz
+hop_clk high, low                      2.0, 2.0 ns      1.6, 1.6 ns
+hop_clk low time at the phase clear    1 to 4 ns        0.8 to 3.2 ns
+clk_h and clk_q high                   0.5 ns           0.4 ns
+=====================================  ===============  ===============
 
 11.8 Latency and throughput
 ---------------------------

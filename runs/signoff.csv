@@ -37,3 +37,22 @@ alkalurops_cal_eco1,setup_slack_ns,0.045136
 alkalurops_cal_eco1,synth_cells,55387
 alkalurops_cal_eco1,timed_endpoints,41164
 alkalurops_cal_eco1,wire_length_um,341749
+alkalurops_cal_f1250,bench_idle_from_ns,983
+alkalurops_cal_f1250,bench_idle_to_ns,1883
+alkalurops_cal_f1250,bench_loop_cycles,10
+alkalurops_cal_f1250,bench_msps,5000
+alkalurops_cal_f1250,bench_workload_from_ns,2243
+alkalurops_cal_f1250,bench_workload_to_ns,15043
+alkalurops_cal_f1250,cell_area_um2,9333.36
+alkalurops_cal_f1250,core_area_um2,22552
+alkalurops_cal_f1250,die_area_um2,22884.3
+alkalurops_cal_f1250,excepted_endpoints,1840
+alkalurops_cal_f1250,exceptions,13
+alkalurops_cal_f1250,hold_slack_ns,0.008333
+alkalurops_cal_f1250,max_delays_ns,14
+alkalurops_cal_f1250,period_ns,0.8
+alkalurops_cal_f1250,power_mw,49.582
+alkalurops_cal_f1250,setup_slack_ns,0.016928
+alkalurops_cal_f1250,synth_cells,58540
+alkalurops_cal_f1250,timed_endpoints,41164
+alkalurops_cal_f1250,wire_length_um,322755

@@ -30,4 +30,6 @@ cell area without taps and fill.
    14   b19d3e8  clip cases      n/a         n/a  n/a        n/a       n/a  n/a         r14_clip_cases
    15   c40f427  DRC draws       n/a         n/a  n/a        n/a       0    n/a         r15_drc_windows
    16   2db32f4  DRC draws       n/a         n/a  n/a        n/a       0    n/a         r16_drc_windows
+   17   c80761e  F1250 trial     +18.0       0    +8.3       0         n/a  n/a         r17_f1250_trial
+   18   5414154  F1250 sign-off  +16.9       0    +8.3       0         0    9,333       r18_f1250_layout
    ===  =======  ==============  ==========  ===  =========  ========  ===  ==========  =======================
