@@ -108,6 +108,7 @@ OWN_SOURCES    ?= .
 OWN_BUILD      ?= build
 OWN_LAYOUT     ?= $(OWN_PNR)/final.def
 OWN_FLOORPLAN  ?= $(PNR)/floorplan.def
+OWN_FLOORPLAN_FLAGS ?=
 
 four-state:
 	FOUR_STATE_SOURCES=$(OWN_SOURCES) FOUR_STATE_BUILD=$(OWN_BUILD)/four_state scripts/four_state.sh
@@ -136,7 +137,7 @@ slvt-share: $(OWN_LAYOUT)
 # Outline, macros, taps, pins, chains and routing layers of the final layout
 layout-check: $(OWN_LAYOUT)
 	$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(OWN_FLOORPLAN) \
-	  --placed $(OWN_PNR)/final.def --routed $(OWN_PNR)/final.def
+	  --placed $(OWN_PNR)/final.def --routed $(OWN_PNR)/final.def $(OWN_FLOORPLAN_FLAGS)
 
 own-checks: four-state scan-shift clock-report power-ratio slvt-share layout-check
 
@@ -153,8 +154,10 @@ expect_fail = if $(1) > $(FAULTS_DIR)/$(2).log 2>&1; then \
                 echo "$(2): failed without '$(3)', see $(FAULTS_DIR)/$(2).log"; exit 1; \
               else echo "$(2): fails on its bad input, as it must"; fi
 
+# The fixed-outline case reads release 1.0's floorplan, whose starting
+# utilization (54.47%) lies above the bound that it sets
 .PHONY: own-faults
-own-faults:
+own-faults: $(PNR)/floorplan.def
 	@mkdir -p $(FAULTS_DIR)
 	@$(call expect_fail,$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan tests/cases/floorplan_bad.def,floorplan,FAIL: pins missing)
@@ -167,6 +170,8 @@ own-faults:
 	  --build $(FAULTS_DIR)/scan_enable,scan_enable,broken 1 )
 	@$(call expect_fail,$(PYTHON) scripts/compare_lef.py tests/cases/abstract_ref.lef \
 	  tests/cases/abstract_bad_pin.lef,compare_lef,pin chz_valid differs)
+	@$(call expect_fail,$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
+	  --floorplan $(PNR)/floorplan.def --outline-fixed --max-util 54.2,outline_fixed,above the 54.2%)
 
 # ============================================================================
 # CI and sign-off
@@ -197,8 +202,8 @@ SIGNOFF_RUN = mkdir -p $(SIGNOFF_OUT) && flock $(SIGNOFF_OUT)/.lock signoff run
 
 .PHONY: signoff signoff-1.0 signoff-eco1 own-checks-eco1 handoff-checked
 signoff: signoff-1.0 signoff-eco1 signoff-f1250
-	$(MAKE) -j4 own-checks-eco1 handoff-checked
-	$(MAKE) -j4 own-checks-f1250 handoff-f1250-checked
+	$(MAKE) -j4 own-checks-eco1 own-checks-f1250 handoff-checked
+	$(MAKE) handoff-f1250-checked
 
 signoff-1.0: final
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
@@ -243,15 +248,18 @@ signoff-f1250:
 	$(MAKE) f1250-layout f1250-picture
 	$(SIGNOFF_RUN) $(F1250_CONFIG) $(SIGNOFF_FLAGS) --out $(F1250_OUT)
 
-# The clock report reads the grade's constraints, and the power ratio runs
-# the bench at its period
+# The clock report reads the grade's constraints, the power ratio runs the
+# bench at its period, and the floorplan check holds the starting
+# utilization in 1.1's outline under the maximum
 own-checks-f1250:
 	$(MAKE) own-checks OWN_PNR=$(F1250_PNR) OWN_PARASITICS=$(F1250_OUT)/parasitics \
 	  OWN_SOURCES=$(F1250_SRC) OWN_BUILD=$(F1250) OWN_LAYOUT= OWN_FLOORPLAN=$(F1250_PNR)/floorplan.def \
+	  OWN_FLOORPLAN_FLAGS=--outline-fixed \
 	  SDC_FUNC=$(F1250_SDC_FUNC) POWER_PERIOD_NS=0.8 POWER_SDC=$(F1250_SDC_FUNC)
 	$(MAKE) f1250-ring-pair f1250-clip-cases
 
-# The grade's abstract against 1.1's, whose outline, pins and order it keeps
+# The grade's abstract against 1.1's, whose outline, pins and order it keeps.
+# It runs after 1.1's hand-off, which builds that abstract.
 handoff-f1250-checked:
 	$(MAKE) $(F1250_HANDOFF_VARS) handoff
 	$(MAKE) $(F1250_HANDOFF_VARS) check-handoff

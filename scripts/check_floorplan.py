@@ -152,8 +152,9 @@ def box_of(component, sizes):
 
 # ---------------------------------------------------------------- Checker ---
 class Checker:
-    def __init__(self, settings, sizes):
+    def __init__(self, settings, sizes, outline_fixed=False):
         self.settings = settings
+        self.outline_fixed = outline_fixed
         self.sizes = sizes
         self.faults = []
         self.notes = []
@@ -219,7 +220,13 @@ class Checker:
                           f"{self.settings['target_util']}% in the {core_area:.0f} um2 core "
                           f"({core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um), die "
                           f"{die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um")
-        if abs(utilization - self.number("target_util")) > 1.0:
+        # A later netlist in an outline fixed by an earlier release only has
+        # to fit it, as a speed grade does
+        if self.outline_fixed:
+            if utilization > self.number("max_util"):
+                self.fault(f"starting utilization {utilization:.2f}% is above the "
+                           f"{self.settings['max_util']}% that the fixed outline allows")
+        elif abs(utilization - self.number("target_util")) > 1.0:
             self.fault(f"starting utilization {utilization:.2f}% is not within 1% of "
                        f"{self.settings['target_util']}%")
         return core
@@ -503,9 +510,15 @@ def main():
     parser.add_argument("--routed", help="DEF of a routed stage")
     parser.add_argument("--platform", default=os.environ.get(
         "PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7")))
+    parser.add_argument("--outline-fixed", action="store_true",
+                        help="the outline is an earlier release's: hold the utilization under max_util only")
+    parser.add_argument("--max-util", help="replaces the settings' max_util")
     args = parser.parse_args()
 
-    checker = Checker(read_settings(args.settings), read_sizes(args.platform))
+    settings = read_settings(args.settings)
+    if args.max_util:
+        settings["max_util"] = args.max_util
+    checker = Checker(settings, read_sizes(args.platform), args.outline_fixed)
     checker.check_settings()
     core = None
     if args.floorplan:

@@ -478,9 +478,25 @@ def check_spef(path, design, ports, layout, fail):
 
 
 # -------------------------------------------------------------------- SDC ---
+# A constraint file of the project that another sources, by its own folder
+# as [file join [file dirname [info script]] ...] gives it, counts as part of
+# it. Other sourced files, such as the sign-off helpers, hold procedures only.
+SOURCED = re.compile(r"source\s+\[file join \[file dirname \[info script\]\]((?:\s+[^\s\]]+)+)\]\s*$")
+
+
 def sdc_commands(path):
     text = open(path).read().replace("\\\n", " ")
-    return [line.strip() for line in text.splitlines() if line.strip() and not line.strip().startswith("#")]
+    commands = []
+    for line in text.splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        sourced = SOURCED.match(line)
+        if sourced:
+            commands += sdc_commands(os.path.join(os.path.dirname(path), *sourced.group(1).split()))
+        else:
+            commands.append(line)
+    return commands
 
 
 def port_names(command, ports):
