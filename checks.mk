@@ -245,7 +245,8 @@ F1250_HANDOFF_VARS = HANDOFF=$(HANDOFF_F1250) HANDOFF_PNR=$(F1250_PNR) HANDOFF_L
 
 .PHONY: signoff-f1250 own-checks-f1250 handoff-f1250-checked
 signoff-f1250:
-	$(MAKE) f1250-layout f1250-picture
+	$(MAKE) f1250-layout
+	$(MAKE) f1250-picture
 	$(SIGNOFF_RUN) $(F1250_CONFIG) $(SIGNOFF_FLAGS) --out $(F1250_OUT)
 
 # The clock report reads the grade's constraints, the power ratio runs the
