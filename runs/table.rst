@@ -34,4 +34,5 @@ cell area without taps and fill.
    18   5414154  F1250 sign-off  +16.9       0    +8.3       0         0    9,333       r18_f1250_layout
    19   9158c7a  release 1.2     +16.9       0    +8.3       0         0    9,333       r19_release_1_2
    20   7d856bc  DRC draws       n/a         n/a  n/a        n/a       0    n/a         r20_drc_windows_f1250
+   21   83d8e18  DRC draws       n/a         n/a  n/a        n/a       0    n/a         r21_drc_windows_f1250
    ===  =======  ==============  ==========  ===  =========  ========  ===  ==========  =======================
