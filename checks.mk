@@ -57,9 +57,11 @@ eco1-ring-pair: eco1-src
 	$(SIM_RUN) -f $(ECO1_SRC)/tb/ring_pair.f --top ring_pair_tb --seed 1
 
 # The two-node bench drives clk_smp at 1.0 ns, which it takes from no
-# argument, so the grade's sources run at that period
-f1250-ring-pair: f1250-src
+# argument: it runs on the grade's sources as locked, and on the copy whose
+# bench runs at 800 ps
+f1250-ring-pair: f1250-src f1250-bench-src
 	$(SIM_RUN) -f $(F1250_SRC)/tb/ring_pair.f --top ring_pair_tb --seed 1
+	$(SIM_RUN) -f $(F1250_BENCH)/tb/ring_pair.f --top ring_pair_tb --seed 1
 
 # ============================================================================
 # Clip clear cases on the patched copy
@@ -77,9 +79,11 @@ clip_cases = failed=; for name in $(ECO1_CLIP_CASES); do \
 eco1-clip-cases: eco1-src
 	@$(call clip_cases,$(ECO1_SRC))
 
-# The clip cases drive clk_smp at 1.0 ns, as the two-node bench does
-f1250-clip-cases: f1250-src
+# The clip cases drive clk_smp at 1.0 ns, as the two-node bench does, and
+# run at 800 ps on the copy
+f1250-clip-cases: f1250-src f1250-bench-src
 	@$(call clip_cases,$(F1250_SRC))
+	@$(call clip_cases,$(F1250_BENCH))
 
 # ============================================================================
 # Early constraints check on the placed design of the CI flow
@@ -184,7 +188,7 @@ own-faults: $(PNR)/floorplan.def
 .PHONY: ci
 ci: model-test function ci-flow equiv-ci early four-state ring-pair own-faults handoff-faults \
     eco1-model-test eco1-function eco1-ring-pair eco1-clip-cases \
-    f1250-model-test f1250-function
+    f1250-model-test f1250-function f1250-four-state f1250-ring-pair f1250-clip-cases
 
 # Sign-off: release 1.0 from a clean checkout to GDS, ECO 1 on its routed
 # database and the F1250 grade's own layout, the sign-off command at the
@@ -257,7 +261,13 @@ own-checks-f1250:
 	  OWN_SOURCES=$(F1250_SRC) OWN_BUILD=$(F1250) OWN_LAYOUT= OWN_FLOORPLAN=$(F1250_PNR)/floorplan.def \
 	  OWN_FLOORPLAN_FLAGS=--outline-fixed \
 	  SDC_FUNC=$(F1250_SDC_FUNC) POWER_PERIOD_NS=0.8 POWER_SDC=$(F1250_SDC_FUNC)
-	$(MAKE) f1250-ring-pair f1250-clip-cases
+	$(MAKE) f1250-four-state f1250-ring-pair f1250-clip-cases
+
+# The four-state run at the grade's period, on the copy whose bench runs at
+# 800 ps
+.PHONY: f1250-four-state
+f1250-four-state: f1250-bench-src
+	FOUR_STATE_SOURCES=$(F1250_BENCH) FOUR_STATE_BUILD=$(F1250)/four_state_800 scripts/four_state.sh
 
 # The grade's abstract against 1.1's, whose outline, pins and order it keeps.
 # It runs after 1.1's hand-off, which builds that abstract.

@@ -32,10 +32,43 @@ $(F1250_SRC)/applied: $(F1250)/src.sum $(ECO1_SRC)/applied
 	for patch in $(F1250_PATCHES); do \
 	  patch -p1 -s -d $(F1250_SRC) --no-backup-if-mismatch < $$patch; \
 	done
+	sed -i 's|^$(ECO1_SRC)/|$(F1250_SRC)/|' $(F1250_SRC)/tb/*.f
+	! grep -n '$(ECO1_SRC)/' $(F1250_SRC)/tb/*.f
 	touch $@
 
 .PHONY: f1250-src
 f1250-src: $(F1250_SRC)/applied
+
+# ============================================================================
+# Benches at the grade's period
+# ============================================================================
+
+# The four-state, two-node ring and clip clear case testbenches drive
+# clk_smp at 1.0 ns and take no period. A second copy of the grade's sources
+# takes the patches in f1250/bench, which drive it at 800 ps; the grade's
+# sources and the locked testbench stay as they are.
+F1250_BENCH         := $(F1250)/bench800
+F1250_BENCH_PATCHES := $(sort $(wildcard f1250/bench/*.patch))
+
+$(F1250)/bench800.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(F1250_BENCH_PATCHES) f1250.mk | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(F1250_BENCH)/applied: $(F1250)/bench800.sum $(F1250_SRC)/applied
+	rm -rf $(F1250_BENCH)
+	mkdir -p $(F1250_BENCH)
+	cp -r $(F1250_SRC)/. $(F1250_BENCH)
+	rm $(F1250_BENCH)/applied
+	for patch in $(F1250_BENCH_PATCHES); do \
+	  patch -p1 -s -d $(F1250_BENCH) --no-backup-if-mismatch < $$patch; \
+	done
+	sed -i 's|^$(F1250_SRC)/|$(F1250_BENCH)/|' $(F1250_BENCH)/tb/*.f
+	! grep -n '$(F1250_SRC)/' $(F1250_BENCH)/tb/*.f
+	touch $@
+
+.PHONY: f1250-bench-src
+f1250-bench-src: $(F1250_BENCH)/applied
 
 # ============================================================================
 # Synthesis at the grade's period
