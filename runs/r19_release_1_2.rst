@@ -55,3 +55,7 @@ build.
 
 CI from a fresh clone of commit 7d856bc, with an empty HOME, passed in
 331 seconds, on cores shared with one DRC draw.
+
+Run 23 (runs/r23_release_1_2_rerun.rst) repeated this run from a fresh
+clone of the same commit on the replacement machine and read its whole log,
+own checks and hand-off included.

@@ -35,4 +35,6 @@ cell area without taps and fill.
    19   9158c7a  release 1.2     +16.9       0    +8.3       0         0    9,333       r19_release_1_2
    20   7d856bc  DRC draws       n/a         n/a  n/a        n/a       0    n/a         r20_drc_windows_f1250
    21   83d8e18  DRC draws       n/a         n/a  n/a        n/a       0    n/a         r21_drc_windows_f1250
+   22   b880606  benches 800 ps  n/a         n/a  n/a        n/a       n/a  n/a         r22_f1250_benches
+   23   9158c7a  release 1.2     +16.9       0    +8.3       0         0    9,333       r23_release_1_2_rerun
    ===  =======  ==============  ==========  ===  =========  ========  ===  ==========  =======================
