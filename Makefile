@@ -124,6 +124,9 @@ include eco1.mk
 # Speed grade F1250 from release 1.1's sources
 include f1250.mk
 
+# ECO 2 on the databases of release 1.1 and of the grade
+include eco2.mk
+
 # Continuous integration, sign-off and own checks
 include checks.mk
 

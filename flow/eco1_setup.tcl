@@ -19,6 +19,14 @@ set eco_start            $::env(PNR_ECO_START)
 set eco_patch            $::env(PNR_ECO_PATCH)
 set eco_setup_margin     37.5
 set eco_hold_margin      9.5
+
+# A later ECO on another database gives its own margins
+# (PNR_ECO_SETUP_MARGIN, PNR_ECO_HOLD_MARGIN, in ps).
+foreach {variable name} {PNR_ECO_SETUP_MARGIN eco_setup_margin PNR_ECO_HOLD_MARGIN eco_hold_margin} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    set $name $::env($variable)
+  }
+}
 set eco_place_passes     40
 set eco_net_sample       40
 

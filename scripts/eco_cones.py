@@ -847,6 +847,7 @@ def write_report(eco, dead, path):
 
 
 def main():
+    global PREFIX
     parser = argparse.ArgumentParser(description="Cones of new and changed registers")
     parser.add_argument("--old", required=True, help="synthesized netlist of the start layout")
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
@@ -861,7 +862,9 @@ def main():
     parser.add_argument("--top", default="alkalurops_cal")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default=PREFIX, help="start of the names of new cells and nets")
     args = parser.parse_args()
+    PREFIX = args.prefix
 
     directions = read_pin_directions(args.lef)
     old = Netlist(args.old, args.top, directions)
