@@ -114,19 +114,19 @@ drop to the M9 pins of each copy within the other 1.5% of the 3% per rail.
 
 .. table:: F1250 against release 1.1
 
-   ==================================  ==================  ==================
-   Item                                Release 1.1         F1250
-   ==================================  ==================  ==================
-   clk_smp, clk_h, clk_q               1.0, 2.0, 4.0 ns    0.8, 1.6, 3.2 ns
-   hop_clk, high time                  4.0 ns, 2.0 ns      3.2 ns, 1.6 ns
-   hop_clk low time at the phase clear 1 to 4 ns           0.8 to 3.2 ns
-   Throughput                          4000 MS/s           5000 MS/s
-   adc to chz latency                  7 cycles, 7.0 ns    7 cycles, 5.6 ns
-   Port budgets (adc, chz, hop_idx,    450, 500, 1800,     unchanged
-   ring), ps                           4500
-   Outline, pins, layers, M9 pins      as 1.0              as 1.1
-   Standard-cell power, full load, SS  16.35 mW            20.42 mW
-   ==================================  ==================  ==================
+   ====================================  ==================  ==================
+   Item                                  Release 1.1         F1250
+   ====================================  ==================  ==================
+   clk_smp, clk_h, clk_q                 1.0, 2.0, 4.0 ns    0.8, 1.6, 3.2 ns
+   hop_clk, high time                    4.0 ns, 2.0 ns      3.2 ns, 1.6 ns
+   hop_clk low time at the phase clear   1 to 4 ns           0.8 to 3.2 ns
+   Throughput                            4000 MS/s           5000 MS/s
+   adc to chz latency                    7 cycles, 7.0 ns    7 cycles, 5.6 ns
+   Port budgets (adc, chz, hop_idx,      450, 500, 1800,     unchanged
+   ring), ps                             4500
+   Outline, pins, layers, M9 pins        as 1.0              as 1.1
+   Standard-cell power, full load, SS    16.35 mW            20.42 mW
+   ====================================  ==================  ==================
 
 The SoC constraints of the integration notes (section 6) hold as written:
 hop_clk is stated by the edges 1, 5 and 9 of clk_smp, which give 3.2 ns with

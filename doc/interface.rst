@@ -338,10 +338,12 @@ A write to a configuration register updates the ring register at once and
 starts a transfer of the whole configuration to the converter domains. A
 transfer also starts when the ring reset ends and when the ring domain sees
 the converter reset end, so the copies of the RW registers equal what a ring
-read returns once that transfer is captured. After rst_n ends, the converter
-domains run on the reset values of section 5 until the capture, a few tens of
-clk_smp cycles later (31 in the clip cases testbench), so words accepted in
-that time leave with SUB_EN = 1 whatever CTRL holds.
+read returns once that transfer is captured. No transfer starts while
+CONV_READY is 0. A transfer due then starts when the ring sees the converter
+domains leave reset. After rst_n ends, the converter domains run on the reset
+values of section 5 until the capture, a few tens of clk_smp cycles later (31
+in the clip cases testbench), so words accepted in that time leave with
+SUB_EN = 1 whatever CTRL holds.
 
 The transfer is a four-phase handshake. When a transfer starts, the ring loads
 the configuration bundle, a register set of its own that holds until the next
@@ -358,25 +360,29 @@ request falls so that these copies load.
 
 The engine uses each field of its copy at a fixed point, listed below.
 
-=============================  ==========================================================
+=============================  ========================================================================
 Field                          Used
-=============================  ==========================================================
+=============================  ========================================================================
 HOP_BASE, HOP_STEP             every clk_q cycle for the increment of the current hop
-SETTLE, WINDOW                 every clk_q cycle, against the running counts
-HOP_COUNT                      at the end of each hop
-HOP_COUNT, HOP_BASE, HOP_STEP  held at the end of a sweep for the solve of that sweep
-LOOP_SHIFT                     at each update
+SETTLE, WINDOW                 on every clk_q edge of settling and of the window, against the count
+                               of the hop (specification, section 3.5)
+HOP_COUNT                      on the edge that ends each hop's read-modify-write
+HOP_COUNT, HOP_BASE, HOP_STEP  taken on the edge that ends a sweep and held for the solve of that sweep
+LOOP_SHIFT                     once per update, on the edge that starts it, for the whole update
 MU                             at the next clk_h edge after the capture
 SUB_EN                         at the next clk_smp edge after the capture
 CAL_EN                         at the capture (section 7)
 DG_SET, DT_SET                 at each capture while CAL_EN is 0
 CLIP_CLR                       at word W, the first word that leaves with the captured SUB_EN
-=============================  ==========================================================
+=============================  ========================================================================
 
 The status snapshot returns the other way while clk_q runs. The engine loads
 a status bundle and raises a request. The ring captures the bundle and raises
 its acknowledge, the engine drops the request, and the ring drops the
-acknowledge. A snapshot therefore reflects one clk_q edge.
+acknowledge. A snapshot therefore reflects one clk_q edge. The status bundle
+has no reset. A converter reset drops only the request, so a capture by the
+ring that the reset meets still takes one whole snapshot, and the ring
+clears its copy when it sees the reset.
 
 
 7. Requests that meet
@@ -421,10 +427,12 @@ has a defined outcome, or its order is free and both requests complete.
        current. A configuration write opens every gate until its transfer
        ends and for 8 clk_smp cycles after.
    * - CAL_EN falls during a sweep
-     - The sweep stops and its partial sums are dropped. A running solve
-       completes, clears its bank and writes the error table, but the update
-       is skipped and SWEEPS does not count. The manual load follows, and its
-       tap set starts after any tap set in progress.
+     - The sweep stops and its partial sums are dropped. A sweep that has
+       ended and waits for the solver is dropped with its sums. A running
+       solve completes, clears its bank and writes the error table, but the
+       update is skipped and SWEEPS does not count, even if CAL_EN is 1 again
+       when the fit ends. The manual load follows, and its tap set starts
+       after any tap set in progress.
    * - CAL_EN rises
      - The start waits until a running solve and tap set end. The engine then
        clears both banks of every accumulator and starts at hop 0, bank 0.
@@ -432,6 +440,10 @@ has a defined outcome, or its order is free and both requests complete.
    * - HOP_COUNT lowered below the current hop + 1
      - The sweep ends at the end of the current hop. The solve uses the new
        count and clears all 64 words of its bank.
+   * - HOP_COUNT, HOP_BASE or HOP_STEP written after a sweep has ended
+     - The solve of that sweep fits with the values taken on the edge that
+       ended it, while it waits for the solver and while it runs. The new
+       values apply to the sweeps that follow.
    * - Configuration write during a transfer
      - The ring register changes at once, but the engine captures the bundle
        loaded when the transfer started. One more transfer follows, for any

@@ -77,12 +77,16 @@ WINDOW valid words (the window sums). The sums are added into word {bank, h}
 of that phase's accumulator. Dwell time counts valid words, so hopping pauses
 while adc_valid is low.
 
-HOP_COUNT is read at the end of each hop, and the sweep ends after the hop
-for which h + 1 >= HOP_COUNT. The banks then swap, and the solver works on the
-bank just filled while the next sweep fills the other one. If the solver is
-still busy at a sweep end, the sequencer holds until it is idle, with no new
-hop, hop_idx unchanged and no sums. The solve uses H, HOP_BASE and HOP_STEP as
-they were when its sweep ended.
+HOP_COUNT is read on the edge that ends the hop's read-modify-write, the
+edge on which hop_idx takes the next index when the sweep goes on, and the
+sweep ends after the hop for which h + 1 >= HOP_COUNT. The banks then swap,
+and the solver works on the bank just filled while the next sweep fills the
+other one. If the solver is still busy at a sweep end, the sequencer holds
+until it is idle, with no new hop, hop_idx unchanged and no sums. The solve
+fits with H, HOP_BASE and HOP_STEP as they were on the clk_q edge that ended
+its sweep, the edge that ends the last hop's read-modify-write. A write to
+them while the finished sweep waits for the solver or while its solve runs
+applies to the sweeps that follow.
 
 1.4 Solve
 ---------
@@ -141,13 +145,49 @@ every gain error by +5e-5, which at a loop gain of 1/4 lowers the common gain
 by about 12% in 10,000 sweeps. With the mean removal the common gain of the
 correction stays 1 and its common timing 0.
 
-The taps of a solve reach the data during the next sweep, so the measurement
-lags the update by up to one sweep. An integrator whose measurement lags by
-one step is stable for gains below 1, and LOOP_SHIFT >= 1 keeps the gain at
-1/2 or less. The dt_p update relaxes toward tau_p, which does not depend on
-dt_p once the add-back matches the taps in use. It is stable over the same
-range. Per sweep the distance to the fixed point shrinks by about
-1 - 2^-LOOP_SHIFT.
+A solve of H hops takes 834 + 578 H clk_q cycles, plus one for each step of
+each hop's common shift (section 3.6), and the taps of phase p are committed
+32 + 7p clk_q cycles after it ends. At full rate a sweep takes about
+H (SETTLE + WINDOW) / 4 + 4 H clk_q cycles.
+
+Where the sweep is the longer, the taps of a solve reach the data during the
+next sweep, so the measurement lags the update by up to one sweep. An
+integrator whose measurement lags by one step is stable for gains below 1,
+and LOOP_SHIFT >= 1 keeps the gain at 1/2 or less. The dt_p update relaxes
+toward tau_p, which does not depend on dt_p once the add-back matches the
+taps in use. It is stable over the same range. Per sweep the distance to the
+fixed point shrinks by about 1 - 2^-LOOP_SHIFT.
+
+Where the solve is the longer, every sweep end waits for the solver, and the
+taps of a solve reach the data only in the second sweep after the one it
+solved. The data then saw the taps of the update before the one in force,
+and the windows that see a commit saw partly the taps of the update before
+that. The add-back uses the DT16 in force when the fit runs, so tau_p
+carries c (dt_p - dt_seen), where dt_seen is the correction the data saw and
+c = (sum over h of inc_h * s_h) / (sum over h of inc_h^2), at most 0.47 in
+the pilot band with NTAPS = 3. Both integrators then follow
+e[k+1] = e[k] + g (c e[k] - (1 + c) e_seen), with c = 0 for the gain. The
+largest root of this loop is listed below for data that saw the taps one
+update old, and for a share of it that saw them two updates old.
+
+=======  ====  =========  ==========  =========
+g        c     share 0    share 1/2   share 1
+=======  ====  =========  ==========  =========
+1/2      0     0.71       0.85        0.94
+1/2      0.47  0.86       0.99        1.08
+1/4      0     0.50       0.68        0.77
+1/4      0.47  0.61       0.78        0.88
+1/8      0.47  0.84       0.80        0.71
+=======  ====  =========  ==========  =========
+
+At LOOP_SHIFT 2 and above the loop is therefore stable for any share. At
+LOOP_SHIFT 1 the timing integrator is stable only while little of the data
+sees a commit, so section 1.9 asks at that gain for a SETTLE of at least
+2^(MU+6) valid words. At full rate that is 2^(MU+4) clk_q cycles, which
+covers the commit of all eight phases (81 cycles) and at least five time
+constants of the estimates after it, and no window sees a commit. The bound
+of section 1.9 at LOOP_SHIFT 2, twice the length of section 1.6, halves the
+share of the data that can see a commit.
 
 1.6 Loop step
 -------------
@@ -193,10 +233,18 @@ The loop settles at dg_p = g_p - g_mean and dt_p = delta_p - delta_mean, where
 g_mean and delta_mean are the means over the eight phases. The convergence
 test holds a run to this under the following conditions: no noise,
 ``|g_p| <= 0.02``, ``|delta_p| <= 0.02`` sample, a pilot amplitude of at least
-256 codes, every hop in the pilot band, and SETTLE and WINDOW of at least
-2^(MU+4) valid words.
-After enough sweeps for the loop gain in use, every DG_p and DT_p read from
-the ring must lie within 128 LSB (2^-9) of 65536 times its settling value.
+256 codes, every hop in the pilot band, and SETTLE and WINDOW each of at least
+2^(MU+4) and at least 2^(MU+7-LOOP_SHIFT) valid words. The second bound
+exceeds the first at LOOP_SHIFT 1 and 2 only. After enough sweeps for the
+loop gain in use, every DG_p and DT_p read from the ring must lie within
+128 LSB (2^-9) of 65536 times its settling value. The settling value is the
+fixed point of the loop in real arithmetic, which differs from
+g_p - g_mean and delta_p - delta_mean by second-order terms.
+
+The reference model checks these conditions with the engine's timing of
+section 1.5 at SETTLE = WINDOW = max(2^(MU+4), 2^(MU+7-LOOP_SHIFT)), at
+every LOOP_SHIFT from 1 to 8, for MU 3 to 7, 1 to 64 hops, pilots of 256 to
+1200 codes and a reduced valid rate, with 16 calibrations per case.
 
 After every update in calibration the eight DG values sum to a value between
 -7 and 0, and so do the eight DT values, unless an integrator saturated. This
@@ -257,8 +305,10 @@ word to M1 (m1_grp), so that tone stage 1 takes the estimates of the right
 phases at E4.
 
 The phase-group bit is 0 in reset and toggles on every clk_smp edge after
-reset, valid or not, because the rotation of the converter does not stop. Lane
-j of a word whose group bit is g carries phase 4g + j. Consecutive cycles are
+reset, valid or not, because the rotation of the converter does not stop.
+The first word accepted after reset, the one presented in the cycle after the
+release edge, has group bit 0, so it carries phases 0 to 3. Lane j of a word
+whose group bit is g carries phase 4g + j. Consecutive cycles are
 neighbours in the filter window whatever their validity. Where the window of a
 sample (n - HALF to n + HALF) reaches into a cycle without adc_valid, only the
 centre tap is applied. Sample 4N + j needs word N - 1 when j < HALF and word
@@ -418,13 +468,19 @@ The engine samples the eight estimates every clk_q edge, taking the
 demodulator registers as they were before that edge. vdelta is the number of
 valid words since the previous clk_q edge, taken from a 16-bit valid-word
 counter, so on clk_q edge k it counts the valid words of cycles k - 5 to
-k - 2. Settling counts vdelta until the count reaches SETTLE. In the window
-each clk_q cycle with vdelta != 0 adds I[23:8] and Q[23:8] of every phase,
-sign-extended, into 32-bit sums SI_p and SQ_p and adds vdelta to the window
-count, until the count reaches WINDOW (0 acts as 1). The hop then ends with
-acc_p[{bank, h}] += {SI_p, SQ_p}, each half with a 32-bit wrap. The
+k - 2. Settling adds vdelta to its count on every clk_q edge and ends once,
+on the first clk_q edge on which its count is at least SETTLE. The window
+then counts from 0. Each clk_q cycle with vdelta != 0 adds I[23:8] and
+Q[23:8] of every phase, sign-extended, into 32-bit sums SI_p and SQ_p and
+adds vdelta to the window count. The window ends on the first clk_q cycle
+with vdelta != 0 on which its count is at least WINDOW (0 acts as 1). Each
+is compared with the value in force on that edge, so a WINDOW lowered below
+the count during a gap takes effect with the next valid words. The hop then
+ends with acc_p[{bank, h}] += {SI_p, SQ_p}, each half with a 32-bit wrap. The
 read-modify-write takes four clk_q cycles, five at a sweep end, and valid
-words in those cycles are not counted.
+words in those cycles are not counted. hop_idx takes the next index on the
+last of the four edges, and the next hop counts vdelta from the edge after
+it.
 
 3.6 Solver, fit and update
 --------------------------
@@ -463,13 +519,16 @@ iteration i sets x to x - (y >>> i), y to y + (x >>> i) and z to z - atan[i]
 when z >= 0, with the opposite signs otherwise, and the result is y >>> 2.
 
 The error table is written before the fit reads it. The fit uses exact
-integer sums and the DT16 of the phase in force when the fit runs::
+integer sums, the H, HOP_BASE and HOP_STEP of its sweep (section 1.3) and
+the DT16 of the phase in force when the fit runs::
 
     gbar_p = (sum over h < H of e_ph) / H
     u_ph   = a_ph + ((s_h * DT16_p) >>> 16)
     tau_p  = sat16(((sum over h < H of inc_h * u_ph) << 16) / (sum over h < H of inc_h^2))
 
-The update runs only if CAL_EN is 1 when the fit ends. dg_p and dt_p are
+The update runs only if CAL_EN has stayed 1 since the solve started, so a
+stop during the solve skips it even if CAL_EN is 1 again when the fit ends.
+dg_p and dt_p are
 24-bit signed integrators with LSB 2^-24, and DG16 = dg[23:8], DT16 = dt[23:8].
 Intermediate values are wide enough not to wrap, and saturation is applied
 once at the end::
@@ -479,6 +538,8 @@ once at the end::
     dg_p  = sat24(dg_p' - ((sum of the eight dg_p') >>> 3))
     dt_p  = sat24(dt_p' - ((sum of the eight dt_p') >>> 3))
 
+LOOP_SHIFT is taken once, on the clk_q edge that starts the update after the
+fit of phase 7, and serves dg', dt' and the mean removal of every phase.
 SWEEPS then counts up by one. In manual mode a captured configuration loads
 dg_p = DG_SET_p << 8 and dt_p = DT_SET_p << 8 without mean removal. After
 reset both integrators are 0.
@@ -492,7 +553,8 @@ sign-extended to 28 bits, and swaps the tap-bank pointer. It then reads the
 active bank one phase at a time into a one-phase shadow and commits it to the
 tap registers of the filter. TAPSETS counts up when phase 7 has been
 committed. A tap set requested while another is in progress starts when that
-one ends.
+one ends. All requests made before it starts give that one set, built from
+the integrators as they are then, so TAPSETS counts sets, not requests.
 
 The commit is a four-phase handshake from clk_q to clk_smp. The engine raises
 a request with a stable shadow. On the first clk_smp edge that sees the
@@ -1003,19 +1065,19 @@ Each group's budget is its period less the setup uncertainty. The table
 gives release 1.1's path, what the grade needs, run 17's slack and where
 the difference comes from.
 
-=====================  =======  ==========  ========  =========  ==========================================
-Group                  Budget   1.1 path    Short by  Run 17     Taken from
-=====================  =======  ==========  ========  =========  ==========================================
-clk_smp datapath       776 ps   925 ps      149 ps    +18.0 ps   cells: SLVT on the paths that miss,
-                                                                 after the tree (section 11.5)
-clk_h demodulators     1552 ps  1711 ps     159 ps    +65.9 ps   cells, as above
-clk_q engine           3104 ps  not taken   none      met        nothing
-crossings, dp to dp    776 ps   in the      as their  in the     cells; see below for the budget of
-dp to clk_h, clk_q     752, 704 groups      group     groups     each capture clock
-ring to converter      800 ps   not taken   none      +590 ps    the bound becomes one clk_smp period
-converter to ring      3200 ps  not taken   none      met        the bound becomes one clk_q period
-hop_idx at the pin     1304 ps  not taken   none      +1026 ps   the 1.8 ns stands; hold needs delay cells
-=====================  =======  ==========  ========  =========  ==========================================
+=====================  =========  ==========  ========  =========  ==========================================
+Group                  Budget     1.1 path    Short by  Run 17     Taken from
+=====================  =========  ==========  ========  =========  ==========================================
+clk_smp datapath       776 ps     925 ps      149 ps    +18.0 ps   cells: SLVT on the paths that miss,
+                                                                   after the tree (section 11.5)
+clk_h demodulators     1552 ps    1711 ps     159 ps    +65.9 ps   cells, as above
+clk_q engine           3104 ps    not taken   none      met        nothing
+crossings, dp to dp    776 ps     in the      as their  in the     cells; see below for the budget of
+dp to clk_h, clk_q     752, 704   groups      group     groups     each capture clock
+ring to converter      800 ps     not taken   none      +590 ps    the bound becomes one clk_smp period
+converter to ring      3200 ps    not taken   none      met        the bound becomes one clk_q period
+hop_idx at the pin     1304 ps    not taken   none      +1026 ps   the 1.8 ns stands; hold needs delay cells
+=====================  =========  ==========  ========  =========  ==========================================
 
 "Not taken" marks a figure that release 1.1's records do not give; run 17
 shows those groups with room at 800 ps.

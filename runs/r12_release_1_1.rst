@@ -1,6 +1,6 @@
-================================================
+==================================================
 Run 12: releases 1.0 and 1.1 from a clean checkout
-================================================
+==================================================
 
 ``make -j2 signoff`` was run once from a fresh clone of commit 0d41ade with
 an empty build folder. It synthesized the released RTL, laid out release

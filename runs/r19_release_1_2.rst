@@ -1,6 +1,6 @@
-==============================================================
+======================================================================
 Run 19: release 1.2, releases 1.0, 1.1 and F1250 from a clean checkout
-==============================================================
+======================================================================
 
 ``make -j2 signoff`` was run once, in one command, from a fresh clone of
 commit 9158c7a with an empty build folder. It synthesized the released RTL,

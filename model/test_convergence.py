@@ -1,0 +1,39 @@
+# ----------------------------------------------------------------------------
+# test_convergence.py  Loop convergence at the bound of SETTLE and WINDOW
+# ----------------------------------------------------------------------------
+
+import pytest
+
+import convergence_study as study
+
+SEEDS = range(3)
+
+
+@pytest.mark.parametrize("shift", [1, 2, 3])
+def test_settles_at_the_bound(shift):
+    case = study.at_bound(study.issue_case(), shift)
+    worst_dg, worst_dt, _ = study.run_case(case, [shift], SEEDS)[shift]
+    assert worst_dg <= study.TOLERANCE and worst_dt <= study.TOLERANCE
+
+
+def test_settles_at_the_bound_with_one_hop():
+    case = study.at_bound(study.Case(mu=4, hops=1, base=32452, step=0), 1)
+    worst_dg, worst_dt, _ = study.run_case(case, [1], SEEDS)[1]
+    assert worst_dg <= study.TOLERANCE and worst_dt <= study.TOLERANCE
+
+
+def test_taps_two_updates_late_miss_at_loop_shift_1():
+    # Commits a whole solve late put every window two updates behind.
+    case = study.at_bound(study.issue_case(), 1)
+    late = study.solve_cycles(case.hops, [2] * case.hops) + study.COMMIT_FIRST
+    worst_dg, worst_dt, _ = study.run_case(case, [1], SEEDS, sweeps=40, commit_first=late)[1]
+    assert max(worst_dg, worst_dt) > study.TOLERANCE
+
+
+def test_loop_radius():
+    coupling = study.addback_coupling(study.Case(hops=1, base=26214))
+    assert 0.46 < coupling < 0.48
+    assert study.loop_radius(0.5, 0.0, 0.0) == pytest.approx(0.5 ** 0.5, abs=1e-6)
+    assert study.loop_radius(0.5, 1.0, coupling) > 1
+    for shift in range(2, 9):
+        assert max(study.loop_radius(2.0 ** -shift, share / 4, coupling) for share in range(5)) < 1
