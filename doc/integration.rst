@@ -122,8 +122,10 @@ GDS                    the routed layout with filler and decap cells, the memori
                        empty cells
 LEF                    abstract with pins, obstructions and the M9 supply straps, sized
                        to the die outline
-Liberty                one timing model each for SS, TT and FF, each from its own timer
-                       session, mode func
+Liberty, mode func     one timing model each for SS, TT and FF, each from its own timer
+                       session (alkalurops_cal_SS.lib and so on)
+Liberty, mode shift    one timing model each for SS, TT and FF, each from its own timer
+                       session (alkalurops_cal_shift_SS.lib and so on)
 netlist                the routed Verilog netlist
 SPEF                   parasitics of the routed layout, one file per corner
 SDC                    constraints for mode func and mode shift, with plain numbers
@@ -137,12 +139,41 @@ ASAP7 platform has no metal density-fill rules, so the GDS carries no metal
 fill. The SPEF files of the three corners hold the same resistance and
 capacitance, because the kit has one set of extraction rules.
 
-The timing models launch hop_idx from clk_smp and carry hop_clk as clk_smp
-through the block's clock tree, because the model writer keeps neither the
-divider nor the clk_q gate. The SoC constraints must therefore state hop_clk
-on the instance pin and move the launch of hop_idx to the clk_q edge, as
-below. The source must be the clock's own port at the top, since a generated
-clock whose source is the model's clk_smp pin stops the timer.
+Each Liberty model holds the arcs of one mode, written from the constraints
+of that mode on the same parasitics. The models are listed below, where
+CORNER stands for SS, TT or FF.
+
+=====  ===========================  =================  ==================
+Mode   Library, in file NAME.lib    tst_mode, scan_en  Clocks of the arcs
+=====  ===========================  =================  ==================
+func   alkalurops_cal_CORNER        0                  clk_smp, ring_clk
+shift  alkalurops_cal_shift_CORNER  1                  tst_clk
+=====  ===========================  =================  ==================
+
+The shift models give setup and hold at scan_in, adc_data, adc_valid and
+ring_in, and clock-to-output at scan_out, chz_data, chz_valid, hop_idx and
+ring_out, all against tst_clk. In them hop_clk is tst_clk passed through the
+block, with a delay arc and no clock edge of its own, so the top needs no
+generated clock for it in that mode.
+
+The library names differ, so that the models of both modes can stand in one
+folder and one list of views. The cell is alkalurops_cal in every model, so
+the top's netlist links to either. A top selects the mode by the model that
+it reads: each mode and corner is timed in a session of its own, which reads
+that mode's model of that corner and the top's constraints for that mode.
+Those constraints must hold the block's tst_mode and scan_en at the values of
+that mode, since the model is true only there and has no arcs of the other
+mode. Two models of one cell must not be read into one session, because the
+timer builds its timing graph from the first cell that it reads and takes
+the arcs of a later one only where they match.
+
+The functional models launch hop_idx from clk_smp and carry hop_clk as
+clk_smp through the block's clock tree, because the model writer keeps
+neither the divider nor the clk_q gate. The SoC constraints of mode func
+must therefore state hop_clk on the instance pin and move the launch of
+hop_idx to the clk_q edge, as below. The source must be the clock's own port
+at the top, since a generated clock whose source is the model's clk_smp pin
+stops the timer.
 
 ::
 
@@ -155,7 +186,10 @@ clock whose source is the model's clk_smp pin stops the timer.
 
 The delay arcs of the models carry no derate, while their setup and hold
 arcs include the block's 5%. The SoC must apply its own 5% cell and net
-derates to the instance and add none to its setup and hold times. The views
-check (``make check-handoff``) holds the folder to the layout, and the
-hand-off note gives the largest difference between each model and the flat
-block's timing of the same ports.
+derates to the instance and add none to its setup and hold times.
+``make handoff`` times every model against the flat block's timing of the
+same ports in the same mode, and writes model_check.rpt for mode func and
+model_check_shift.rpt for mode shift. The views check (``make
+check-handoff``) holds the folder to the layout and both reports to the same
+tolerances, and the hand-off note gives the largest difference of each mode
+and corner.

@@ -19,6 +19,7 @@ CORNERS = ["SS", "TT", "FF"]
 MODES = ["func", "shift"]
 NOTE = "handoff_note.rst"
 REPORT = "model_check.rpt"
+SHIFT_REPORT = "model_check_shift.rpt"
 MANIFEST = "MANIFEST"
 TIMING_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "handoff_timing.tcl")
 
@@ -37,6 +38,23 @@ ARCS = [
     (FORWARDED_CLOCK, "clk_smp", {"rising_edge"}),
 ]
 
+# Arcs that every shift model must carry. Every flop shifts on tst_clk, and
+# hop_clk passes tst_clk through its multiplexer, so it has no clock edge of
+# its own.
+TEST_CLOCK = "tst_clk"
+SHIFT_ARCS = [
+    ("scan_in[*]", TEST_CLOCK, {"setup_rising", "hold_rising"}),
+    ("scan_out[*]", TEST_CLOCK, {"rising_edge"}),
+    ("adc_data[*]", TEST_CLOCK, {"setup_rising", "hold_rising"}),
+    ("adc_valid", TEST_CLOCK, {"setup_rising", "hold_rising"}),
+    ("ring_in[*]", TEST_CLOCK, {"setup_rising", "hold_rising"}),
+    ("chz_data[*]", TEST_CLOCK, {"rising_edge"}),
+    ("chz_valid", TEST_CLOCK, {"rising_edge"}),
+    (FORWARDED_DATA, TEST_CLOCK, {"rising_edge"}),
+    ("ring_out[*]", TEST_CLOCK, {"rising_edge"}),
+    (FORWARDED_CLOCK, TEST_CLOCK, {"combinational"}),
+]
+
 # Ports compared with flat timing: group, patterns, clock period in ps. The
 # converter's ports count in clk_smp periods, hop_idx in four of them.
 RING_PERIOD = 10000.0
@@ -50,6 +68,20 @@ OUTPUT_GROUPS = [
     ("ring_out", ["ring_out[*]"], None),
 ]
 
+# In shift mode every port counts in tst_clk periods
+TEST_PERIOD = 10000.0
+SHIFT_INPUT_GROUPS = [
+    ("scan_in", ["scan_in[*]"], None),
+    ("adc", ["adc_data[*]", "adc_valid"], None),
+    ("ring_in", ["ring_in[*]"], None),
+]
+SHIFT_OUTPUT_GROUPS = [
+    ("scan_out", ["scan_out[*]"], None),
+    ("chz", ["chz_data[*]", "chz_valid"], None),
+    ("hop_idx", ["hop_idx[*]"], None),
+    ("ring_out", ["ring_out[*]"], None),
+]
+
 # Figures, and the sign that makes a difference pessimistic
 FIGURES = {"setup": 1, "hold": 1, "late": 1, "early": -1}
 FIGURE_NAMES = {"setup": "setup", "hold": "hold", "late": "clock-to-output max",
@@ -57,11 +89,16 @@ FIGURE_NAMES = {"setup": "setup", "hold": "hold", "late": "clock-to-output max",
 UNBOUNDED = 1e20
 
 
+def model_name(mode, corner):
+    return "%s_%s" % (DESIGN, corner) if mode == "func" else "%s_%s_%s" % (DESIGN, mode, corner)
+
+
 def expected_files(corners):
     names = [DESIGN + suffix for suffix in (".gds", ".lef", ".v", ".func.sdc", ".shift.sdc")]
     for corner in corners:
-        names += ["%s_%s.lib" % (DESIGN, corner), "%s_%s.spef" % (DESIGN, corner)]
-    return names + [NOTE, REPORT]
+        names += ["%s_%s.lib" % (DESIGN, corner), "%s_%s.spef" % (DESIGN, corner),
+                  model_name("shift", corner) + ".lib"]
+    return names + [NOTE, REPORT, SHIFT_REPORT]
 
 
 def glob_match(name, pattern):
@@ -211,7 +248,7 @@ def complaints(result):
     return lines
 
 
-def check_model(path, ports, fail, sta, library=None):
+def check_model(path, ports, fail, sta, library=None, mode="func"):
     if not os.path.isfile(path) or not os.path.getsize(path):
         fail("missing or empty " + path)
         return None
@@ -243,12 +280,13 @@ def check_model(path, ports, fail, sta, library=None):
     for pin in sorted(set(ports) & set(model)):
         if model[pin]["direction"] != ports[pin]:
             fail("pin %s direction %s, port %s" % (pin, model[pin]["direction"], ports[pin]))
-    for pin in INPUT_CLOCKS + [FORWARDED_CLOCK]:
+    clocks = INPUT_CLOCKS if mode == "func" else [TEST_CLOCK]
+    for pin in clocks + [FORWARDED_CLOCK]:
         if pin in model and not model[pin]["clock"]:
             fail("clock pin %s is not marked as a clock" % pin)
 
     # Arcs
-    for pattern, related, wanted in ARCS:
+    for pattern, related, wanted in ARCS if mode == "func" else SHIFT_ARCS:
         names = matching(ports, [pattern])
         if not names:
             fail("no port matches %s" % pattern)
@@ -256,6 +294,15 @@ def check_model(path, ports, fail, sta, library=None):
             kinds = {arc["type"] for arc in model.get(pin, {}).get("arcs", []) if related in arc["related"]}
             for kind in sorted(wanted - kinds):
                 fail("%s has no %s arc from %s" % (pin, kind, related))
+
+    # No port of a shift model is timed against a functional clock, as it
+    # would be in a model written from the functional constraints.
+    if mode == "shift":
+        for pin, data in sorted(model.items()):
+            foreign = sorted({clock for arc in data["arcs"] for clock in arc["related"]} & set(INPUT_CLOCKS))
+            if foreign:
+                fail("%s has arcs from %s, which shift mode does not clock" % (pin, " and ".join(foreign)))
+        return model
 
     # The forwarded clock leaves its divider register on a clock edge, and it
     # and its data must start at one clock pin, or the top cannot time one
@@ -284,15 +331,19 @@ def clock_to_output(model, pattern, early):
     return times
 
 
-def check_corner_order(models, report):
+def check_corner_order(models, report, mode="func"):
     order = [corner for corner in CORNERS if corner in models]
-    for pattern in ("chz_data[*]", FORWARDED_DATA, "ring_out[*]"):
+    patterns = ("chz_data[*]", FORWARDED_DATA, "ring_out[*]")
+    if mode == "shift":
+        patterns = ("scan_out[*]",) + patterns
+    label = "liberty " if mode == "func" else "liberty %s " % mode
+    for pattern in patterns:
         for early in (False, True):
             times = {corner: clock_to_output(models[corner], pattern, early) for corner in order}
             for slower, faster in zip(order, order[1:]):
                 for pin in sorted(set(times[slower]) & set(times[faster])):
                     if not times[faster][pin] < times[slower][pin]:
-                        report.failures["liberty " + faster].append(
+                        report.failures[label + faster].append(
                             "%s %s clock-to-output %.1f ps, not below %s %.1f ps" % (
                                 pin, "early" if early else "late", times[faster][pin], slower,
                                 times[slower][pin]))
@@ -320,10 +371,11 @@ def corner_libraries(platform, corner):
 def port_timing(side, corner, options, work, wrapper):
     handoff = options.handoff
     environment = {"HANDOFF_SIDE": side,
+                   "HANDOFF_MODE": options.mode,
                    "HANDOFF_LIBS": " ".join(corner_libraries(options.platform, corner)),
                    "HANDOFF_NETLIST": os.path.join(handoff, DESIGN + ".v"),
                    "HANDOFF_SPEF": os.path.join(handoff, "%s_%s.spef" % (DESIGN, corner)),
-                   "HANDOFF_MODEL": os.path.join(handoff, "%s_%s.lib" % (DESIGN, corner)),
+                   "HANDOFF_MODEL": os.path.join(handoff, model_name(options.mode, corner) + ".lib"),
                    "HANDOFF_WRAPPER": wrapper,
                    "HANDOFF_SMP_PERIOD": "%g" % options.smp_period}
     with open(TIMING_SCRIPT) as stream:
@@ -344,12 +396,16 @@ def port_timing(side, corner, options, work, wrapper):
     return slacks
 
 
-def figures(slacks, smp_period):
+def figures(slacks, smp_period, mode="func"):
     """{port: {figure: ps}} from the slacks at budgets of zero."""
     result = {}
-    for groups, kind in ((INPUT_GROUPS, "input"), (OUTPUT_GROUPS, "output")):
+    if mode == "func":
+        sides, unmarked = ((INPUT_GROUPS, "input"), (OUTPUT_GROUPS, "output")), RING_PERIOD
+    else:
+        sides, unmarked = ((SHIFT_INPUT_GROUPS, "input"), (SHIFT_OUTPUT_GROUPS, "output")), TEST_PERIOD
+    for groups, kind in sides:
         for group, patterns, periods in groups:
-            period = RING_PERIOD if periods is None else periods * smp_period
+            period = unmarked if periods is None else periods * smp_period
             for port in matching(slacks, patterns):
                 late, early = slacks[port]
                 if kind == "input":
@@ -377,8 +433,8 @@ def compare(options):
     rows = []
     summary = []
     for corner in options.corners:
-        flat = figures(timing["flat", corner], options.smp_period)
-        model = figures(timing["model", corner], options.smp_period)
+        flat = figures(timing["flat", corner], options.smp_period, options.mode)
+        model = figures(timing["model", corner], options.smp_period, options.mode)
         worst = None
         optimistic = None
         missing = []
@@ -408,20 +464,34 @@ def compare(options):
             rows.append((corner, group, FIGURE_NAMES[figure], pick(entry["flat"]), pick(entry["model"]),
                          entry["largest"][0], entry["largest"][1]))
 
-    text = ["Liberty models against the flat block",
-            "",
-            "Each corner's model and the routed netlist with its SPEF were timed in",
-            "sessions of their own, with the same clocks, derates, drivers and loads",
-            "and with port budgets of zero. The figures are setup and hold at the",
-            "inputs and clock-to-output at the outputs, in ps from the clock edge at",
-            "the clock pin. hop_idx counts from the hop_clk edge at its pin, with",
-            "hop_clk stated on the instance pin as the integration note gives it. A",
-            "difference is model minus flat, and it is optimistic where the model",
-            "shows less setup, hold or maximum clock-to-output, or more minimum",
-            "clock-to-output, than the flat block.",
-            "",
-            "Corner  Largest  Optimistic  Port          Figure",
-            "------  -------  ----------  ------------  --------------------"]
+    if options.mode == "func":
+        text = ["Liberty models against the flat block",
+                "",
+                "Each corner's model and the routed netlist with its SPEF were timed in",
+                "sessions of their own, with the same clocks, derates, drivers and loads",
+                "and with port budgets of zero. The figures are setup and hold at the",
+                "inputs and clock-to-output at the outputs, in ps from the clock edge at",
+                "the clock pin. hop_idx counts from the hop_clk edge at its pin, with",
+                "hop_clk stated on the instance pin as the integration note gives it. A",
+                "difference is model minus flat, and it is optimistic where the model",
+                "shows less setup, hold or maximum clock-to-output, or more minimum",
+                "clock-to-output, than the flat block."]
+    else:
+        text = ["Shift mode Liberty models against the flat block",
+                "",
+                "Each corner's shift model and the routed netlist with its SPEF were",
+                "timed in sessions of their own, with tst_mode and scan_en held at 1,",
+                "tst_clk at 10 ns, the same derates, drivers and loads and port budgets",
+                "of zero against tst_clk. The flat sessions also held the test enables",
+                "of the root gates at 0, because the timer passes no clock edge through",
+                "a gate whose test enable is held at 1. The figures are setup and hold",
+                "at the inputs and clock-to-output at the outputs, in ps from the",
+                "tst_clk edge at its pin. A difference is model minus flat, and it is",
+                "optimistic where the model shows less setup, hold or maximum",
+                "clock-to-output, or more minimum clock-to-output, than the flat block."]
+    text += ["",
+             "Corner  Largest  Optimistic  Port          Figure",
+             "------  -------  ----------  ------------  --------------------"]
     for corner, (difference, port, figure), margin in summary:
         text.append("%-6s  %7.1f  %10.1f  %-12s  %s" % (
             corner, abs(difference), max(0.0, -margin), port, FIGURE_NAMES[figure]))
@@ -615,6 +685,15 @@ def check(options):
             models[corner] = model
     check_corner_order(models, report)
 
+    models = {}
+    for corner in options.corners:
+        model = check_model(os.path.join(folder, model_name("shift", corner) + ".lib"), ports,
+                            report.view("liberty shift " + corner), options.sta, model_name("shift", corner),
+                            "shift")
+        if model is not None:
+            models[corner] = model
+    check_corner_order(models, report, "shift")
+
     for corner in options.corners:
         views.check_spef(os.path.join(folder, "%s_%s.spef" % (DESIGN, corner)), DESIGN, ports, layout,
                          report.view("spef " + corner))
@@ -629,27 +708,38 @@ def check(options):
         views.check_sdc(path, committed, ports, fail)
         check_sdc_read(path, netlist, options.platform, fail, options.sta)
 
-    fail = report.view("model timing")
-    path = os.path.join(folder, REPORT)
-    summary = read_report(path) if os.path.isfile(path) else {}
-    for corner in options.corners:
-        if corner not in summary:
-            fail("%s has no line for %s" % (REPORT, corner))
-            continue
-        largest, optimistic, port, figure = summary[corner]
-        if largest > options.largest:
-            fail("%s differs from flat timing by %.1f ps at %s %s, more than %.1f" % (
-                corner, largest, port, figure, options.largest))
-        if optimistic > options.optimistic:
-            fail("%s is optimistic by %.1f ps, more than %.1f" % (corner, optimistic, options.optimistic))
-    report.notes["model timing"] = ", ".join(
-        "%s %.1f ps" % (corner, summary[corner][0]) for corner in options.corners if corner in summary)
+    # Both modes' comparisons, held to the same tolerances
+    for view, name in (("model timing", REPORT), ("model timing shift", SHIFT_REPORT)):
+        fail = report.view(view)
+        path = os.path.join(folder, name)
+        summary = read_report(path) if os.path.isfile(path) else {}
+        for corner in options.corners:
+            if corner not in summary:
+                fail("%s has no line for %s" % (name, corner))
+                continue
+            largest, optimistic, port, figure = summary[corner]
+            if largest > options.largest:
+                fail("%s differs from flat timing by %.1f ps at %s %s, more than %.1f" % (
+                    corner, largest, port, figure, options.largest))
+            if optimistic > options.optimistic:
+                fail("%s is optimistic by %.1f ps, more than %.1f" % (corner, optimistic, options.optimistic))
+        report.notes[view] = ", ".join(
+            "%s %.1f ps" % (corner, summary[corner][0]) for corner in options.corners if corner in summary)
     return report.close()
+
+
+def write_model_sdc(options):
+    commands = [command for command in views.sdc_commands(options.sdc)
+                if not command.startswith("set_driving_cell")]
+    sys.stdout.write("# Written by check_handoff.py model-sdc from %s\n" % options.sdc)
+    sys.stdout.write("\n".join(commands) + "\n")
+    return 0
 
 
 def check_one_model(options):
     report = views.Report()
-    check_model(options.liberty, read_ports(options.ports), report.view("liberty"), options.sta, options.library)
+    check_model(options.liberty, read_ports(options.ports), report.view("liberty"), options.sta, options.library,
+                options.mode)
     return report.close()
 
 
@@ -673,6 +763,7 @@ def main():
     command.add_argument("--threads", type=int, default=4)
     command.add_argument("--jobs", type=int, default=2, help="timer sessions side by side")
     command.add_argument("--smp-period", type=float, default=1000.0, help="clk_smp period in ps")
+    command.add_argument("--mode", choices=MODES, default="func", help="mode of the models")
 
     command = commands.add_parser("manifest", help="write the manifest to standard output")
     folder_options(command)
@@ -693,8 +784,15 @@ def main():
     command.add_argument("liberty")
     command.add_argument("--ports", required=True, help="netlist or RTL with the top module")
     command.add_argument("--library", help="library name the model must have")
+    command.add_argument("--mode", choices=MODES, default="func", help="mode the model was written for")
+
+    command = commands.add_parser("model-sdc", help="write a mode's constraints for the model writer, with "
+                                  "the project files that they source and no driving cell")
+    command.add_argument("sdc")
 
     options = parser.parse_args()
+    if options.command == "model-sdc":
+        return write_model_sdc(options)
     if options.command == "compare":
         return compare(options)
     if options.command == "manifest":

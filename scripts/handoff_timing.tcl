@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 set side $::env(HANDOFF_SIDE)
+set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
 
 foreach file $::env(HANDOFF_LIBS) {
   read_liberty $file
@@ -23,10 +24,14 @@ if {$side eq "flat"} {
 # ============================================================================
 
 set smp_period [expr {[info exists ::env(HANDOFF_SMP_PERIOD)] ? $::env(HANDOFF_SMP_PERIOD) : 1000}]
-create_clock -name clk_smp  -period $smp_period [get_ports clk_smp]
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+if {$mode eq "shift"} {
+  # Every flop shifts on tst_clk. hop_clk follows it, and no port budget of
+  # shift mode counts from hop_clk, so it is left out.
+  create_clock -name tst_clk -period 10000 [get_ports tst_clk]
+} elseif {$side eq "flat"} {
+  create_clock -name clk_smp  -period $smp_period [get_ports clk_smp]
+  create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
-if {$side eq "flat"} {
   create_generated_clock -name clk_h -source [get_ports clk_smp] -edges {1 2 5} \
     [get_pins u_clocks.u_h_gate.u_icg/GCLK]
   create_generated_clock -name clk_q -source [get_ports clk_smp] -edges {1 2 9} \
@@ -34,6 +39,9 @@ if {$side eq "flat"} {
   create_generated_clock -name hop_clk -source [get_ports clk_smp] -edges {1 5 9} \
     [get_ports hop_clk]
 } else {
+  create_clock -name clk_smp  -period $smp_period [get_ports clk_smp]
+  create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
   # The model launches hop_idx from clk_smp and passes clk_smp to hop_clk
   # through its tree. The integrator states the division on the instance
   # pin and moves the launch back to the clk_q edge. The source is the clock
@@ -53,8 +61,17 @@ set_propagated_clock [all_clocks]
 # Mode and variation
 # ============================================================================
 
-set_case_analysis 0 [get_ports tst_mode]
-set_case_analysis 0 [get_ports scan_en]
+set held [expr {$mode eq "shift" ? 1 : 0}]
+set_case_analysis $held [get_ports tst_mode]
+set_case_analysis $held [get_ports scan_en]
+
+# This timer passes no clock edge through a root gate whose test enable is
+# held at 1, and would leave every converter register untimed in shift. The
+# gates' test enables are held at 0 instead, which leaves the clock path
+# through each gate as it is.
+if {$mode eq "shift" && $side eq "flat"} {
+  set_case_analysis 0 [get_pins {u_clocks.u_*_gate.u_icg/SE}]
+}
 
 # The top's derates, which also scale the model's delay arcs
 set_timing_derate -early -cell_delay 0.95
@@ -73,11 +90,16 @@ set_load 5 [all_outputs]
 
 # Budgets of zero, so that the slack reads as setup, hold and
 # clock-to-output at the pins
-set_input_delay  0 -clock clk_smp  [get_ports {adc_data[*] adc_valid}]
-set_input_delay  0 -clock ring_clk [get_ports {ring_in[*]}]
-set_output_delay 0 -clock clk_smp  [get_ports {chz_data[*] chz_valid}]
-set_output_delay 0 -clock ring_clk [get_ports {ring_out[*]}]
-set_output_delay 0 -clock hop_clk  [get_ports {hop_idx[*]}]
+if {$mode eq "shift"} {
+  set_input_delay  0 -clock tst_clk [get_ports {scan_in[*] adc_data[*] adc_valid ring_in[*]}]
+  set_output_delay 0 -clock tst_clk [get_ports {scan_out[*] chz_data[*] chz_valid hop_idx[*] ring_out[*]}]
+} else {
+  set_input_delay  0 -clock clk_smp  [get_ports {adc_data[*] adc_valid}]
+  set_input_delay  0 -clock ring_clk [get_ports {ring_in[*]}]
+  set_output_delay 0 -clock clk_smp  [get_ports {chz_data[*] chz_valid}]
+  set_output_delay 0 -clock ring_clk [get_ports {ring_out[*]}]
+  set_output_delay 0 -clock hop_clk  [get_ports {hop_idx[*]}]
+}
 
 # ============================================================================
 # Slack at each port
