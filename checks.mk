@@ -159,7 +159,8 @@ expect_fail = if $(1) > $(FAULTS_DIR)/$(2).log 2>&1; then \
               else echo "$(2): fails on its bad input, as it must"; fi
 
 # The fixed-outline case reads release 1.0's floorplan, whose starting
-# utilization (54.47%) lies above the bound that it sets
+# utilization (54.47%) lies above the bound that it sets. The skew case is a
+# netlist without a layout, which sta reads without a technology.
 .PHONY: own-faults
 own-faults: $(PNR)/floorplan.def
 	@mkdir -p $(FAULTS_DIR)
@@ -176,6 +177,9 @@ own-faults: $(PNR)/floorplan.def
 	  tests/cases/abstract_bad_pin.lef,compare_lef,pin chz_valid differs)
 	@$(call expect_fail,$(PYTHON) scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan $(PNR)/floorplan.def --outline-fixed --max-util 54.2,outline_fixed,above the 54.2%)
+	@$(call expect_fail,CLOCK_NETLIST=tests/cases/bad_skew.v CLOCK_SPEF=tests/cases/bad_skew.spef \
+	  CLOCK_SDC=tests/cases/bad_skew.sdc CLOCK_TOP=bad_skew sta -no_init -no_splash -exit \
+	  scripts/clock_report.tcl,clock_skew,clock_skew_ps clk_smp .* FAIL .*r_b/CLK -> r_c/CLK)
 
 # ============================================================================
 # CI and sign-off
