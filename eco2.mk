@@ -66,7 +66,7 @@ $(1)-equiv-syn: $(1)-syn
 	$$(MAKE) --no-print-directory $$($(1)_SYN_VARS) equiv
 
 $(1)_cones_INPUTS   = scripts/eco_cones.py $$($(1)_NETLIST) $$($(1)_FROM)
-$(1)_COMMON         = $$(COMMON) $(7) $(8) flow/scan.tcl flow/eco1_setup.tcl $$($(1)_PATCH)
+$(1)_COMMON         = $$(COMMON) $(7) $(8) flow/scan.tcl flow/eco1_setup.tcl eco2.mk $$($(1)_PATCH)
 $(1)_netlist_INPUTS = $$($(1)_COMMON) flow/eco1_netlist.tcl $(3)/final.def
 $(1)_place_INPUTS   = $$($(1)_COMMON) flow/eco1_place.tcl $(2)/pnr/netlist.def
 $(1)_scan_INPUTS    = $$($(1)_COMMON) flow/eco1_scan.tcl $(2)/pnr/place.def
@@ -141,3 +141,46 @@ $(eval $(call eco2_layout,eco2,$(ECO2),$(ECO1_PNR),$(ECO1_NETLIST),$(ECO2_FUNC_S
 F1250_ECO2     := build/f1250_eco2
 F1250_GRADE_SDC = $(wildcard $(F1250_SDC_DIR)/*.sdc)
 $(eval $(call eco2_layout,f1250-eco2,$(F1250_ECO2),$(F1250_PNR),$(F1250_NETLIST),$(F1250_SDC_FUNC),$(F1250_SDC),$(F1250_SETTINGS),$(F1250_GRADE_SDC),5,5))
+
+# ============================================================================
+# Benches at the grade's period
+# ============================================================================
+
+# The four-state, two-node ring and clip clear case testbenches drive
+# clk_smp at 1.0 ns. A second copy of ECO 2's sources takes the grade's
+# patches in f1250/bench, which drive it at 800 ps.
+F1250_ECO2_BENCH := $(F1250_ECO2)/bench800
+
+$(F1250_ECO2)/bench800.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(F1250_BENCH_PATCHES) eco2.mk | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(F1250_ECO2_BENCH)/applied: $(F1250_ECO2)/bench800.sum $(ECO2_SRC)/applied
+	rm -rf $(F1250_ECO2_BENCH)
+	mkdir -p $(F1250_ECO2_BENCH)
+	cp -r $(ECO2_SRC)/. $(F1250_ECO2_BENCH)
+	rm $(F1250_ECO2_BENCH)/applied
+	for patch in $(F1250_BENCH_PATCHES); do \
+	  patch -p1 -s -d $(F1250_ECO2_BENCH) --no-backup-if-mismatch < $$patch; \
+	done
+	sed -i 's|^$(ECO2_SRC)/|$(F1250_ECO2_BENCH)/|' $(F1250_ECO2_BENCH)/tb/*.f
+	! grep -n '$(ECO2_SRC)/' $(F1250_ECO2_BENCH)/tb/*.f
+	touch $@
+
+.PHONY: f1250-eco2-bench-src
+f1250-eco2-bench-src: $(F1250_ECO2_BENCH)/applied
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+.PHONY: eco2-picture f1250-eco2-picture
+eco2-picture: runs/layout_eco2.png
+f1250-eco2-picture: runs/layout_f1250_eco2.png
+
+runs/layout_eco2.png: $(eco2_PNR)/final.def flow/picture.tcl
+runs/layout_f1250_eco2.png: $(f1250-eco2_PNR)/final.def flow/picture.tcl
+runs/layout_eco2.png runs/layout_f1250_eco2.png:
+	PNR_PICTURE_DEF=$< PNR_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(<D)/logs/picture.log

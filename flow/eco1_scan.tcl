@@ -25,14 +25,16 @@ foreach record [read_patch $eco_patch] {
 
 # ----------------------------------------------------------------- Chains ---
 # A chain runs from its scan input through SI pins, with hold buffers and
-# inverters on the way, to its scan output.
+# inverters on the way, to its scan output. Only a scan output ends it: in
+# the grade, a flop whose QN drives a data output directly also feeds the
+# next SI of its chain.
 proc next_in_chain {net} {
   set queue [list $net]
   while {[llength $queue]} {
     set current [lindex $queue 0]
     set queue [lrange $queue 1 end]
     foreach bterm [$current getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
         return ""
       }
     }
