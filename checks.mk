@@ -192,15 +192,17 @@ own-faults: $(PNR)/floorplan.def
 .PHONY: ci
 ci: model-test function ci-flow equiv-ci early four-state ring-pair own-faults handoff-faults \
     eco1-model-test eco1-function eco1-ring-pair eco1-clip-cases \
-    f1250-model-test f1250-function f1250-four-state f1250-ring-pair f1250-clip-cases
+    f1250-model-test f1250-function f1250-four-state f1250-ring-pair f1250-clip-cases \
+    eco2-model-test eco2-function f1250-eco2-function eco2-four-state eco2-ring-pair eco2-clip-cases
 
-# Sign-off: release 1.0 from a clean checkout to GDS, ECO 1 on its routed
-# database and the F1250 grade's own layout, the sign-off command at the
-# release bars on each, the own checks on 1.1's and the grade's layouts and
-# parasitics, then their hand-off folders, their checks and the comparison
-# of 1.1's abstract with 1.0's and of the grade's with 1.1's. A release
-# compares its figures with runs/signoff.csv, which a run of its own writes
-# (--record).
+# Sign-off of release 1.3: releases 1.0 and 1.1 and the F1250 grade from a
+# clean checkout to their routed databases, ECO 2 on 1.1's and on the
+# grade's, the sign-off command at the release bars on both ECO 2 layouts,
+# the own checks on their layouts and parasitics, then their hand-off
+# folders, their checks and the comparison of their abstracts with 1.1's. A
+# release compares its figures with runs/signoff.csv, which a run of its own
+# writes (--record). signoff-1.2 signs off releases 1.0, 1.1 and the grade as
+# release 1.2 did.
 SIGNOFF_FLAGS ?= --release
 ECO1_OUT      ?= $(SIGNOFF_OUT)/$(DESIGN)_eco1
 
@@ -208,10 +210,13 @@ ECO1_OUT      ?= $(SIGNOFF_OUT)/$(DESIGN)_eco1
 # layout and the checks go on beside them (make -j2 signoff)
 SIGNOFF_RUN = mkdir -p $(SIGNOFF_OUT) && flock $(SIGNOFF_OUT)/.lock signoff run
 
-.PHONY: signoff signoff-1.0 signoff-eco1 own-checks-eco1 handoff-checked
-signoff: signoff-1.0 signoff-eco1 signoff-f1250
-	$(MAKE) -j4 own-checks-eco1 own-checks-f1250 handoff-checked
+.PHONY: signoff signoff-1.2 signoff-1.0 signoff-eco1 own-checks-eco1 handoff-checked
+signoff: signoff-eco2 signoff-f1250-eco2
+	$(MAKE) -j4 own-checks-eco2 own-checks-f1250-eco2 handoff-checked
 	$(MAKE) handoff-f1250-checked
+
+signoff-1.2: signoff-1.0 signoff-eco1 signoff-f1250
+	$(MAKE) -j4 own-checks-eco1 own-checks-f1250
 
 signoff-1.0: final
 	$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(DESIGN)
@@ -230,16 +235,17 @@ handoff-checked:
 	$(MAKE) check-handoff
 	$(MAKE) compare-lef
 
-# The abstract of 1.1 against 1.0's, whose ports, pins and outline are frozen
-HANDOFF_1_0 ?= build/handoff_1.0
+# The abstract of 1.3 against 1.1's, whose ports, pins and outline are frozen
+HANDOFF_1_1 ?= build/handoff_1.1
 
 # The hand-off include comes after this file, so its folder is named in the
 # recipe, where make expands it late
 .PHONY: compare-lef
 compare-lef:
 	$(MAKE) $(HANDOFF)/$(DESIGN).lef
-	$(MAKE) $(HANDOFF_1_0)/$(DESIGN).lef HANDOFF=$(HANDOFF_1_0) HANDOFF_PNR=$(PNR) HANDOFF_LAYOUT=final
-	$(PYTHON) scripts/compare_lef.py $(HANDOFF_1_0)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef
+	$(MAKE) $(HANDOFF_1_1)/$(DESIGN).lef HANDOFF=$(HANDOFF_1_1) HANDOFF_PNR=$(ECO1)/pnr \
+	  HANDOFF_LAYOUT='final eco1-layout'
+	$(PYTHON) scripts/compare_lef.py $(HANDOFF_1_1)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).lef
 
 # ============================================================================
 # Speed grade F1250
@@ -247,7 +253,8 @@ compare-lef:
 
 F1250_OUT     ?= $(SIGNOFF_OUT)/$(DESIGN)_f1250
 HANDOFF_F1250 ?= build/handoff_f1250
-F1250_HANDOFF_VARS = HANDOFF=$(HANDOFF_F1250) HANDOFF_PNR=$(F1250_PNR) HANDOFF_LAYOUT=f1250-layout \
+F1250_HANDOFF_VARS = HANDOFF=$(HANDOFF_F1250) HANDOFF_PNR=$(f1250-eco2_PNR) \
+                     HANDOFF_LAYOUT='f1250-layout f1250-eco2-layout' \
                      SDC_FUNC=$(F1250_SDC_FUNC) SDC_SHIFT=$(F1250_SDC_SHIFT) \
                      HANDOFF_NOTE=doc/handoff_note_f1250.rst HANDOFF_SMP_PERIOD=800
 
@@ -273,10 +280,69 @@ own-checks-f1250:
 f1250-four-state: f1250-bench-src
 	FOUR_STATE_SOURCES=$(F1250_BENCH) FOUR_STATE_BUILD=$(F1250)/four_state_800 scripts/four_state.sh
 
-# The grade's abstract against 1.1's, whose outline, pins and order it keeps.
-# It runs after 1.1's hand-off, which builds that abstract.
+# The grade's abstract against that of release 1.3 at 1.0 GHz, whose outline,
+# pins and order it keeps. It runs after that hand-off, which builds the
+# abstract.
 handoff-f1250-checked:
 	$(MAKE) $(F1250_HANDOFF_VARS) handoff
 	$(MAKE) $(F1250_HANDOFF_VARS) check-handoff
 	$(MAKE) $(HANDOFF)/$(DESIGN).lef
 	$(PYTHON) scripts/compare_lef.py $(HANDOFF)/$(DESIGN).lef $(HANDOFF_F1250)/$(DESIGN).lef
+
+# ============================================================================
+# ECO 2 on release 1.1 and on the F1250 grade (release 1.3)
+# ============================================================================
+
+ECO2_CONFIG       ?= signoff/$(DESIGN)_eco2.toml
+F1250_ECO2_CONFIG ?= signoff/$(DESIGN)_f1250_eco2.toml
+ECO2_OUT          ?= $(SIGNOFF_OUT)/$(DESIGN)_eco2
+F1250_ECO2_OUT    ?= $(SIGNOFF_OUT)/$(DESIGN)_f1250_eco2
+
+.PHONY: eco2-model-test eco2-function f1250-eco2-function eco2-four-state eco2-ring-pair eco2-clip-cases
+eco2-model-test: eco2-src
+	$(call model_test,$(ECO2_SRC))
+
+eco2-function: eco2-src
+	signoff run $(ECO2_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/eco2_function
+
+# The grade's bench runs at its clk_smp period
+f1250-eco2-function: eco2-src
+	signoff run $(F1250_ECO2_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/f1250_eco2_function
+
+# The four-state, two-node ring and clip clear case benches at 1.0 ns on the
+# patched copy, and at 800 ps on the copy with the grade's bench patches
+eco2-four-state: eco2-src f1250-eco2-bench-src
+	FOUR_STATE_SOURCES=$(ECO2_SRC) FOUR_STATE_BUILD=$(ECO2)/four_state scripts/four_state.sh
+	FOUR_STATE_SOURCES=$(F1250_ECO2_BENCH) FOUR_STATE_BUILD=$(F1250_ECO2)/four_state_800 scripts/four_state.sh
+
+eco2-ring-pair: eco2-src f1250-eco2-bench-src
+	$(SIM_RUN) -f $(ECO2_SRC)/tb/ring_pair.f --top ring_pair_tb --seed 1
+	$(SIM_RUN) -f $(F1250_ECO2_BENCH)/tb/ring_pair.f --top ring_pair_tb --seed 1
+
+eco2-clip-cases: eco2-src f1250-eco2-bench-src
+	@$(call clip_cases,$(ECO2_SRC))
+	@$(call clip_cases,$(F1250_ECO2_BENCH))
+
+# Sign-off of release 1.3. Each ECO reads the routed database that it starts
+# from, which its own rules build first (1.0, then ECO 1; the grade).
+.PHONY: signoff-eco2 signoff-f1250-eco2 own-checks-eco2 own-checks-f1250-eco2
+signoff-eco2: final
+	$(MAKE) eco1-layout
+	$(MAKE) eco2-layout eco2-picture
+	$(SIGNOFF_RUN) $(ECO2_CONFIG) $(SIGNOFF_FLAGS) --out $(ECO2_OUT)
+
+signoff-f1250-eco2:
+	$(MAKE) f1250-layout
+	$(MAKE) f1250-eco2-layout f1250-eco2-picture
+	$(SIGNOFF_RUN) $(F1250_ECO2_CONFIG) $(SIGNOFF_FLAGS) --out $(F1250_ECO2_OUT)
+
+own-checks-eco2:
+	$(MAKE) own-checks OWN_PNR=$(eco2_PNR) OWN_PARASITICS=$(ECO2_OUT)/parasitics \
+	  OWN_SOURCES=$(ECO2_SRC) OWN_BUILD=$(ECO2) OWN_LAYOUT=
+
+own-checks-f1250-eco2:
+	$(MAKE) own-checks OWN_PNR=$(f1250-eco2_PNR) OWN_PARASITICS=$(F1250_ECO2_OUT)/parasitics \
+	  OWN_SOURCES=$(ECO2_SRC) OWN_BUILD=$(F1250_ECO2) OWN_LAYOUT= OWN_FLOORPLAN=$(F1250_PNR)/floorplan.def \
+	  OWN_FLOORPLAN_FLAGS=--outline-fixed \
+	  SDC_FUNC=$(F1250_SDC_FUNC) POWER_PERIOD_NS=0.8 POWER_SDC=$(F1250_SDC_FUNC)
+	$(MAKE) eco2-four-state eco2-ring-pair eco2-clip-cases

@@ -2,10 +2,10 @@
 # handoff.mk  Hand-off views from the routed database
 # ----------------------------------------------------------------------------
 
-# The views are those of the current release, 1.1, unless these name
-# release 1.0's database (build/pnr) and its make target (final)
-HANDOFF_PNR        ?= $(ECO1)/pnr
-HANDOFF_LAYOUT     ?= final eco1-layout
+# The views are those of the current release, 1.3 at 1.0 GHz, unless these
+# name another routed database and the make targets that build it
+HANDOFF_PNR        ?= $(eco2_PNR)
+HANDOFF_LAYOUT     ?= final eco1-layout eco2-layout
 HANDOFF            ?= build/handoff
 HANDOFF_WORK       ?= $(HANDOFF).work
 HANDOFF_CORNERS    ?= SS TT FF
