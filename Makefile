@@ -127,6 +127,9 @@ include f1250.mk
 # ECO 2 on the databases of release 1.1 and of the grade
 include eco2.mk
 
+# Loop convergence cases on ECO 2's sources
+include convergence.mk
+
 # Continuous integration, sign-off and own checks
 include checks.mk
 

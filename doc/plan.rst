@@ -180,14 +180,17 @@ g        c     share 0    share 1/2   share 1
 1/8      0.47  0.84       0.80        0.71
 =======  ====  =========  ==========  =========
 
-At LOOP_SHIFT 2 and above the loop is therefore stable for any share. At
-LOOP_SHIFT 1 the timing integrator is stable only while little of the data
-sees a commit, so section 1.9 asks at that gain for a SETTLE of at least
-2^(MU+6) valid words. At full rate that is 2^(MU+4) clk_q cycles, which
-covers the commit of all eight phases (81 cycles) and at least five time
-constants of the estimates after it, and no window sees a commit. The bound
-of section 1.9 at LOOP_SHIFT 2, twice the length of section 1.6, halves the
-share of the data that can see a commit.
+At LOOP_SHIFT 2 and above the loop is therefore stable for any share, with a
+largest root of 0.88. At LOOP_SHIFT 1 the timing integrator is stable only
+while little of the data sees a commit, and the root of the gain integrator
+approaches 0.94 as the share grows. The share is largest for short plans.
+With one hop, MU 3 and SETTLE = WINDOW = 128 words, the taps of the last
+phases are committed after the window has ended. Section 1.9 therefore asks at
+LOOP_SHIFT 1 for SETTLE and WINDOW of at least 2^(MU+6) valid words. At full
+rate that is 2^(MU+4) clk_q cycles, which covers the commit of all eight
+phases (81 cycles) and at least five time constants of the estimates after
+it, so no window sees a commit. At a reduced valid rate the same count of
+words lasts longer.
 
 1.6 Loop step
 -------------
@@ -214,8 +217,16 @@ The reset values (MU = 6, SETTLE = 1024) just meet this.
 Every hop in use must have an increment inc_h between 26214 (1.6 GHz) and
 32604 (1.99 GHz). Close to 2 GHz, S(w) falls to zero and the tone approaches
 its image at half the sample rate, so the band stops at 1.99 GHz.
-Convergence outside the band is not specified. The reset plan (29491 + 47 h)
-spans 1.800 to 1.981 GHz over 64 hops.
+
+Every hop must also lie at least 2^(11-MU) increments from 28672 (1.75 GHz),
+which is 256 at MU 3 and 32 at MU 6. At 28672 the pilot aliases to half the
+rate of each sub-ADC, so the estimate of a phase sees little more than one
+component of the phasor. After the phase step that a retune brings, the
+estimate then settles far more slowly than section 1.6 assumes, the windows
+of that hop sum an unsettled estimate, and the loop carries the error on.
+Convergence outside the band or closer to 28672 is not specified. The reset
+plan (29491 + 47 h) spans 1.800 to 1.981 GHz over 64 hops and meets the rule
+at every MU.
 
 1.8 Manual mode
 ---------------
@@ -231,20 +242,31 @@ to keep them. The estimates and the subtraction run in both modes.
 
 The loop settles at dg_p = g_p - g_mean and dt_p = delta_p - delta_mean, where
 g_mean and delta_mean are the means over the eight phases. The convergence
-test holds a run to this under the following conditions: no noise,
-``|g_p| <= 0.02``, ``|delta_p| <= 0.02`` sample, a pilot amplitude of at least
-256 codes, every hop in the pilot band, and SETTLE and WINDOW each of at least
-2^(MU+4) and at least 2^(MU+7-LOOP_SHIFT) valid words. The second bound
-exceeds the first at LOOP_SHIFT 1 and 2 only. After enough sweeps for the
-loop gain in use, every DG_p and DT_p read from the ring must lie within
-128 LSB (2^-9) of 65536 times its settling value. The settling value is the
-fixed point of the loop in real arithmetic, which differs from
-g_p - g_mean and delta_p - delta_mean by second-order terms.
+promise holds under the following conditions:
 
-The reference model checks these conditions with the engine's timing of
-section 1.5 at SETTLE = WINDOW = max(2^(MU+4), 2^(MU+7-LOOP_SHIFT)), at
-every LOOP_SHIFT from 1 to 8, for MU 3 to 7, 1 to 64 hops, pilots of 256 to
-1200 codes and a reduced valid rate, with 16 calibrations per case.
+* no noise, ``|g_p| <= 0.02`` and ``|delta_p| <= 0.02`` sample,
+* a pilot amplitude of at least 256 codes, with any phase step of the pilot
+  at a change of hop,
+* MU from 3 to 8,
+* every hop in the pilot band and at least 2^(11-MU) increments from 28672
+  (section 1.7),
+* SETTLE and WINDOW each of at least 2^(MU+4) valid words, and at
+  LOOP_SHIFT 1 of at least 2^(MU+6) valid words (section 1.5).
+
+After 16 + 4 x 2^LOOP_SHIFT sweeps, every DG_p and DT_p read from the ring
+then lies within 128 LSB (2^-9) of 65536 times its settling value. The
+settling value is the fixed point of the loop in real arithmetic, which
+differs from g_p - g_mean and delta_p - delta_mean by second-order terms.
+
+These conditions were checked at their edges on the RTL of ECO 2 in the
+convergence testbench and in the reference model with the engine's timing.
+The cases put hops exactly 2^(11-MU) from 28672 and at either end of the
+band, SETTLE and WINDOW exactly at their bound and the pilot at 256 codes,
+with random mismatches and phase steps in 16 draws each. Run 25 of the run
+records gives the cases and figures, including cases just outside the
+conditions that miss. Noise, a reduced valid rate, pilots between 256 and
+1200 codes, LOOP_SHIFT 4 to 7, LOOP_SHIFT 8 at MU 7 and 8, more than five
+hops and SETTLE unequal to WINDOW were not checked on the RTL.
 
 After every update in calibration the eight DG values sum to a value between
 -7 and 0, and so do the eight DT values, unless an integrator saturated. This
@@ -540,7 +562,10 @@ once at the end::
 
 LOOP_SHIFT is taken once, on the clk_q edge that starts the update after the
 fit of phase 7, and serves dg', dt' and the mean removal of every phase.
-SWEEPS then counts up by one. In manual mode a captured configuration loads
+The update sums the means over 16 clk_q cycles and then writes the eight
+phases over 16 more. CAL_EN is read on every edge of the first 16, and a
+stop during the writes lets the update complete. SWEEPS then counts up by
+one. In manual mode a captured configuration loads
 dg_p = DG_SET_p << 8 and dt_p = DT_SET_p << 8 without mean removal. After
 reset both integrators are 0.
 

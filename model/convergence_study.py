@@ -36,6 +36,11 @@ COMMIT_STEP = 7
 WORDS_PER_CYCLE = 4
 SLOTS_PER_CYCLE = 2
 
+# Measured on ECO 2's RTL: the tone generator takes a new hop 5 words after the
+# pilot, which the convergence testbench retunes with hop_idx.
+NCO_LAG_WORDS = 5
+NYQUIST_INCREMENT = 28672
+
 
 def addback_coupling(case):
     """c = sum(inc_h s_h) / sum(inc_h^2): how much of a stale DT16 the add-back puts into tau."""
@@ -56,8 +61,17 @@ def solve_cycles(hops, shifts):
 
 
 def bound(mu, loop_shift):
-    """Smallest SETTLE and WINDOW in valid words under which convergence is promised."""
-    return max(1 << (mu + 4), 1 << (mu + 7 - loop_shift))
+    """Smallest SETTLE and WINDOW in valid words under which convergence is promised.
+
+    At LOOP_SHIFT 1 settling covers the commit of a solve, so no window sees it.
+    """
+    return 1 << (mu + 6) if loop_shift == 1 else 1 << (mu + 4)
+
+
+def hop_clearance(mu):
+    """Smallest distance in increments of every hop from 28672, where the pilot aliases to
+    half the sub-ADC rate."""
+    return 1 << max(11 - mu, 0)
 
 
 def sweeps_needed(loop_shift):
@@ -88,9 +102,42 @@ class Case:
         return f"MU {self.mu:>2} H {self.hops:>2} plan {self.base} + {self.step} h, pilot {self.amplitude:.0f}{rate}"
 
 
-def mismatch(seed, span):
+def mismatch(seed, span, draws="model"):
+    if draws == "bench":
+        bench = BenchRandom(seed, span)
+        return bench.gains, bench.skews
     rng = np.random.default_rng(1000 + seed)
     return rng.uniform(-span, span, cal.PHASES), rng.uniform(-span, span, cal.PHASES)
+
+
+class BenchRandom:
+    """The convergence testbench's own draw: xorshift32 seeded per draw.
+
+    Draw N here is draw N of the testbench (+seed=N), so the two run the same
+    mismatch, start phase and sequence of phase steps at hop changes.
+    """
+
+    def __init__(self, seed, span=0.02):
+        self.state = 0x2545F491 ^ (((seed + 1) * 0x9E3779B9) & 0xFFFFFFFF)
+        for _ in range(8):
+            self.next()
+        self.theta = 2 * math.pi * (self.next() % 65536) / 65536
+        self.gains = np.array([self.span_value(span) for _ in range(cal.PHASES)])
+        self.skews = np.array([self.span_value(span) for _ in range(cal.PHASES)])
+
+    def next(self):
+        state = self.state
+        state ^= (state << 13) & 0xFFFFFFFF
+        state ^= state >> 17
+        state ^= (state << 5) & 0xFFFFFFFF
+        self.state = state
+        return state
+
+    def span_value(self, span):
+        return span * (2.0 * self.next() / 4294967295.0 - 1.0)
+
+    def phase_step(self):
+        return 2 * math.pi * (self.next() % 65536) / 65536
 
 
 # ============================================================================
@@ -202,10 +249,12 @@ class ExactDatapath:
 
     The pilot is sampled by each sub-ADC with its own gain and delay and
     rounded to 12 bits.  Its frequency follows the hop at once, and the NCO
-    takes the new increment nco_lag cycles later.
+    takes the new increment nco_lag words later (5 in the RTL).  With
+    phase_steps the pilot's phase also jumps by a random angle at every
+    change of increment, as a retuned synthesizer may.
     """
 
-    def __init__(self, case, gains, skews, rng, nco_lag=2):
+    def __init__(self, case, gains, skews, rng, nco_lag=2, phase_steps=False, bench=None):
         self.batch = len(gains)
         self.case = case
         self.gains = gains
@@ -215,7 +264,14 @@ class ExactDatapath:
         self.estimate = np.zeros((self.batch, cal.PHASES, 2), dtype=np.int64)
         self.history = []
         self.cycle = 0
-        self.theta = rng.uniform(0, 2 * math.pi, self.batch)
+        self.rng = rng
+        self.bench = bench
+        self.phase_steps = phase_steps
+        if bench is None:
+            self.theta = rng.uniform(0, 2 * math.pi, self.batch)
+        else:
+            # The testbench's pilot is a sine
+            self.theta = np.array([draw.theta - math.pi / 2 for draw in bench])
         self.pilot_phase = 0.0
         self.pilot_increment = case.base
         self.nco_phase = 0
@@ -236,6 +292,11 @@ class ExactDatapath:
         return np.clip(np.round(value), cal.SAMPLE_MIN, cal.SAMPLE_MAX).astype(np.int64)
 
     def set_hop(self, increment):
+        if self.phase_steps and increment != self.pilot_increment:
+            if self.bench is None:
+                self.theta = self.theta + self.rng.uniform(0, 2 * math.pi, self.batch)
+            else:
+                self.theta = self.theta + np.array([draw.phase_step() for draw in self.bench])
         self.pilot_increment = increment
         self.nco_queue[-1] = increment
 
@@ -296,7 +357,8 @@ class ExactDatapath:
         return True
 
 
-def simulate(case, shifts, seeds, sweeps, phase_seed=7, exact=False, wait_cycles=64, commit_first=COMMIT_FIRST):
+def simulate(case, shifts, seeds, sweeps, phase_seed=7, exact=False, wait_cycles=64, commit_first=COMMIT_FIRST,
+             nco_lag=2, phase_steps=False, draws="model"):
     """Runs one calibration per (shift, seed) pair from reset and returns the DG16 and DT16 history.
 
     The sequencer, the solve length, the wait at a sweep end and the commit
@@ -308,11 +370,15 @@ def simulate(case, shifts, seeds, sweeps, phase_seed=7, exact=False, wait_cycles
     pairs = [(shift, seed) for shift in shifts for seed in seeds]
     batch = len(pairs)
     loop_shift = [shift for shift, _ in pairs]
-    draws = [mismatch(seed, case.span) for _, seed in pairs]
-    gains = np.array([g for g, _ in draws])
-    skews = np.array([s for _, s in draws])
+    drawn = [mismatch(seed, case.span, draws) for _, seed in pairs]
+    gains = np.array([g for g, _ in drawn])
+    skews = np.array([s for _, s in drawn])
     rng = np.random.default_rng(phase_seed)
-    datapath = (ExactDatapath if exact else PhasorDatapath)(case, gains, skews, rng)
+    if exact:
+        bench = [BenchRandom(seed, case.span) for _, seed in pairs] if draws == "bench" else None
+        datapath = ExactDatapath(case, gains, skews, rng, nco_lag, phase_steps, bench)
+    else:
+        datapath = PhasorDatapath(case, gains, skews, rng)
     increments = case.increments()
 
     dg = [[0] * cal.PHASES for _ in range(batch)]
@@ -413,7 +479,7 @@ def simulate(case, shifts, seeds, sweeps, phase_seed=7, exact=False, wait_cycles
                 cycle = solve_end - 1
         cycle += 1
 
-    unique = {seed: settling_value(case, *mismatch(seed, case.span)) for seed in set(seeds)}
+    unique = {seed: settling_value(case, *mismatch(seed, case.span, draws)) for seed in set(seeds)}
     truths = [unique[seed] for _, seed in pairs]
     return pairs, np.array(history_dg), np.array(history_dt), truths
 
@@ -427,11 +493,11 @@ def distances(history_dg, history_dt, truths, last):
     return worst_dg, worst_dt
 
 
-def run_case(case, shifts, seeds, last=8, sweeps=None, exact=False, commit_first=COMMIT_FIRST):
+def run_case(case, shifts, seeds, last=8, sweeps=None, exact=False, commit_first=COMMIT_FIRST, **options):
     """Worst DG and DT distance per loop shift, each over its own number of sweeps."""
     total = sweeps or max(sweeps_needed(shift) for shift in shifts)
     pairs, history_dg, history_dt, truths = simulate(case, shifts, seeds, total, exact=exact,
-                                                      commit_first=commit_first)
+                                                      commit_first=commit_first, **options)
     result = {}
     for shift in shifts:
         rows = [i for i, (s, _) in enumerate(pairs) if s == shift]
@@ -450,15 +516,22 @@ def issue_case(settle=130, window=130):
     return Case(mu=3, settle=settle, window=window, hops=5, base=27717, step=1055, amplitude=1200.0)
 
 
+def nyquist_case(mu, distance=None):
+    """Five hops spaced 2 d around 28672, the two nearest exactly d away."""
+    distance = hop_clearance(mu) if distance is None else distance
+    return Case(mu=mu, hops=5, base=NYQUIST_INCREMENT - 5 * distance, step=2 * distance)
+
+
 def edge_cases(quick):
     cases = [
-        Case(mu=3, hops=5, base=27717, step=1055),
-        Case(mu=3, hops=5, base=27717, step=1055, amplitude=256.0),
-        Case(mu=3, hops=16, base=26300, step=400),
+        nyquist_case(3),
+        replace(nyquist_case(3), amplitude=256.0),
+        Case(mu=3, hops=16, base=28928, step=240),
         Case(mu=3, hops=64, base=29491, step=47, amplitude=256.0),
-        Case(mu=4, hops=9, base=26214, step=798),
+        Case(mu=4, hops=9, base=26214, step=760),
         Case(mu=4, hops=3, base=31000, step=800, amplitude=600.0, rate=0.6),
         Case(mu=5, hops=2, base=30000, step=2000),
+        nyquist_case(6),
         Case(mu=6, hops=5, base=28001, step=803),
         Case(mu=7, hops=1, base=32452, step=0),
     ]
@@ -480,29 +553,61 @@ def edge_job(args):
     return case, result
 
 
+def per_draw(case, shifts, seeds, sweeps, last=8, **options):
+    """Worst DG and DT distance of every (shift, seed) calibration over the last sweeps."""
+    pairs, history_dg, history_dt, truths = simulate(case, shifts, seeds, sweeps, **options)
+    worst_dg, worst_dt = distances(history_dg, history_dt, truths, last)
+    return {pair: (float(dg), float(dt)) for pair, dg, dt in zip(pairs, worst_dg, worst_dt)}
+
+
+def exact_job(args):
+    name, case, shifts, seeds, sweeps, options = args
+    return name, case, per_draw(case, shifts, seeds, sweeps, exact=True, draws="bench", **options)
+
+
+def exact_cases():
+    """Bit-exact edge cases as NAME, CASE, LOOP_SHIFT, SWEEPS, EXPECTED (within or miss)."""
+    cases = []
+    for shift in (1, 2, 3):
+        cases.append(("MU 3, hops 256 from 28672", at_bound(nyquist_case(3), shift), shift, "within"))
+    cases += [
+        ("MU 4, hops 128 from 28672", at_bound(nyquist_case(4), 3), 3, "within"),
+        ("MU 5, hops 64 from 28672", at_bound(nyquist_case(5), 2), 2, "within"),
+        ("MU 3, one hop at 26214", at_bound(Case(mu=3, hops=1, base=26214, step=0), 1), 1, "within"),
+        ("MU 3, hops 128 from 28672", at_bound(nyquist_case(3, 128), 2), 2, "miss"),
+        ("MU 3, one hop at 26214, 128 words", Case(mu=3, settle=128, window=128, hops=1, base=26214, step=0), 1,
+         "miss"),
+        ("item case, 130 words", issue_case(), 1, "miss"),
+    ]
+    return [(name, case, shift, sweeps_needed(shift), expected) for name, case, shift, expected in cases]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--quick", action="store_true", help="fewer cases, loop shifts 1 to 4, four seeds")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--lag", type=int, default=NCO_LAG_WORDS,
+                        help="words by which the tone generator takes a new hop after the pilot")
+    parser.add_argument("--no-phase-steps", action="store_true",
+                        help="no random pilot phase step at a change of hop in the bit-exact runs")
     arguments = parser.parse_args()
     started = time.time()
     seeds = range(4) if arguments.quick else range(16)
     shifts = range(1, 5) if arguments.quick else SHIFTS
     jobs = max(1, min(arguments.jobs, 4))
+    steps = not arguments.no_phase_steps
+    pool = ProcessPoolExecutor(max_workers=jobs)
+    failed = 0
 
-    print("1. MU 3, H 5, plan 27717 + 1055 h, pilot 1200 codes, mismatch within 0.02, full rate, 32 sweeps")
-    print(f"{'S = W':>6} {'shift':>5} {'exact DG':>9} {'exact DT':>9} {'mean DG':>8} {'mean DT':>8}")
-    sizes = (130,) if arguments.quick else (130, 256, 512)
-    for size in sizes:
-        exact = run_case(issue_case(size, size), [1, 2, 3], seeds, sweeps=32, exact=True)
-        mean = run_case(issue_case(size, size), [1, 2, 3], seeds, sweeps=32)
-        for shift in (1, 2, 3):
-            print(f"{size:>6} {shift:>5} {exact[shift][0]:>9.0f} {exact[shift][1]:>9.0f}"
-                  f" {mean[shift][0]:>8.0f} {mean[shift][1]:>8.0f}")
-    print("   worst |DG16 - settling value| and |DT16 - settling value| over sweeps 25 to 32, in LSB;")
-    print("   exact: bit-exact datapath, mean: mean LMS recursion, both with the engine's clk_q timing")
-    print(f"   a solve of 5 hops takes {solve_cycles(5, [2] * 5)} clk_q cycles, a sweep of 130 + 130 words"
-          f" {5 * (33 + 33 + HOP_END_CYCLES) + 1}")
+    print(f"1. Item case (MU 3, SETTLE = WINDOW = 130, H 5, plan 27717 + 1055 h, pilot 1200), bench draws 0 and 5,"
+          f" 32 sweeps, bit-exact with a lag of {arguments.lag} words")
+    work = [(f"steps {int(flag)}", issue_case(), [1, 3], [0, 5], 32, dict(nco_lag=arguments.lag, phase_steps=flag))
+            for flag in (False, True)]
+    print(f"{'phase steps':<12} {'shift':>5} {'draw':>5} {'DG':>6} {'DT':>6}")
+    for name, _, result in pool.map(exact_job, work):
+        for (shift, seed), (worst_dg, worst_dt) in sorted(result.items()):
+            print(f"{name[-1]:<12} {shift:>5} {seed:>5} {worst_dg:>6.0f} {worst_dt:>6.0f}")
+    print("   worst |DG16 - settling value| and |DT16 - settling value| over sweeps 25 to 32, in LSB")
     print()
 
     print("2. Radius of the sweep-to-sweep loop when every sweep end waits for the solver")
@@ -516,10 +621,30 @@ def main():
     print("   share: part of the data whose windows saw the taps of the update before last")
     print()
 
-    print("3. SETTLE = WINDOW = max(2^(MU+4), 2^(MU+7-LOOP_SHIFT)), worst distance in LSB over the last 8 sweeps")
+    exact_seeds = seeds[:4] if arguments.quick else seeds
+    print(f"3. Bit-exact edge cases, lag {arguments.lag} words, phase steps {'on' if steps else 'off'},"
+          f" bench draws 0 to {len(exact_seeds) - 1}, 16 + 4 * 2^LOOP_SHIFT sweeps")
+    cases = exact_cases()
+    if arguments.quick:
+        cases = [cases[2], cases[6], cases[8]]
+    work = [(name, case, [shift], exact_seeds, sweeps, dict(nco_lag=arguments.lag, phase_steps=steps))
+            for name, case, shift, sweeps, _ in cases]
+    print(f"{'case':<38} {'S = W':>6} {'shift':>5} {'DG':>6} {'DT':>6} {'misses':>7}  expected")
+    for (name, case, shift, _, expected), (_, _, result) in zip(cases, pool.map(exact_job, work)):
+        worst_dg = max(v[0] for v in result.values())
+        worst_dt = max(v[1] for v in result.values())
+        misses = sum(max(v) > TOLERANCE for v in result.values())
+        verdict = "ok" if (misses == 0) == (expected == "within") else "FAIL"
+        failed += verdict != "ok"
+        print(f"{name:<38} {case.settle:>6} {shift:>5} {worst_dg:>6.0f} {worst_dt:>6.0f} {misses:>4}/{len(result):<2}"
+              f"  {expected:<7} {verdict}")
+    print("   DG/DT: worst distance in LSB over the last 8 sweeps of every draw; a miss case must miss in a draw")
+    print()
+
+    print("4. Mean LMS recursion at SETTLE = WINDOW = 2^(MU+6) at LOOP_SHIFT 1 and 2^(MU+4) above,"
+          " worst distance in LSB over the last 8 sweeps")
     work = [(case, shifts, seeds) for case in edge_cases(arguments.quick)]
-    with ProcessPoolExecutor(max_workers=jobs) as pool:
-        results = list(pool.map(edge_job, work))
+    results = list(pool.map(edge_job, work))
     print(f"{'case':<60}" + "".join(f"{'shift ' + str(s):>11}" for s in shifts))
     worst = 0.0
     for case, result in results:
@@ -529,10 +654,12 @@ def main():
             worst = max(worst, worst_dg, worst_dt)
             row += f"{worst_dg:>6.0f}/{worst_dt:<4.0f}"
         print(row)
+    pool.shutdown()
+    failed += worst > TOLERANCE
     print(f"   DG/DT, {len(seeds)} calibrations each, 16 + 4 * 2^LOOP_SHIFT sweeps; worst {worst:.0f} LSB"
-          f" against {TOLERANCE}")
-    print(f"   run time {time.time() - started:.0f} s")
-    return 0 if worst <= TOLERANCE else 1
+          f" against {TOLERANCE}; the recursion does not see a hop's distance from 28672")
+    print(f"   run time {time.time() - started:.0f} s, {failed} failed")
+    return 0 if failed == 0 else 1
 
 
 if __name__ == "__main__":
