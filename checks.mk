@@ -300,8 +300,10 @@ ECO2_OUT          ?= $(SIGNOFF_OUT)/$(DESIGN)_eco2
 F1250_ECO2_OUT    ?= $(SIGNOFF_OUT)/$(DESIGN)_f1250_eco2
 
 .PHONY: eco2-model-test eco2-function f1250-eco2-function eco2-four-state eco2-ring-pair eco2-clip-cases
+# The testbench's solve timing constants must be those that the model gives
 eco2-model-test: eco2-src
 	$(call model_test,$(ECO2_SRC))
+	$(PYTHON) scripts/gen_solve_timing.py --check
 
 eco2-function: eco2-src
 	signoff run $(ECO2_CONFIG) --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/eco2_function

@@ -31,7 +31,8 @@ $(ECO2_SRC)/applied: $(ECO2)/src.sum $(ECO1_SRC)/applied
 	  patch -p1 -s -d $(ECO2_SRC) --no-backup-if-mismatch < $$patch; \
 	done
 	sed -i 's|^$(ECO1_SRC)/|$(ECO2_SRC)/|' $(ECO2_SRC)/tb/*.f
-	! grep -n '$(ECO1_SRC)/' $(ECO2_SRC)/tb/*.f
+	sed -i 's|"$(ECO1_SRC)/tests/cases/"|"$(ECO2_SRC)/tests/cases/"|' $(ECO2_SRC)/tb/*.sv
+	! grep -n '$(ECO1_SRC)/' $(ECO2_SRC)/tb/*.f $(ECO2_SRC)/tb/*.sv
 	touch $@
 
 .PHONY: eco2-src
@@ -165,7 +166,8 @@ $(F1250_ECO2_BENCH)/applied: $(F1250_ECO2)/bench800.sum $(ECO2_SRC)/applied
 	  patch -p1 -s -d $(F1250_ECO2_BENCH) --no-backup-if-mismatch < $$patch; \
 	done
 	sed -i 's|^$(ECO2_SRC)/|$(F1250_ECO2_BENCH)/|' $(F1250_ECO2_BENCH)/tb/*.f
-	! grep -n '$(ECO2_SRC)/' $(F1250_ECO2_BENCH)/tb/*.f
+	sed -i 's|"$(ECO2_SRC)/tests/cases/"|"$(F1250_ECO2_BENCH)/tests/cases/"|' $(F1250_ECO2_BENCH)/tb/*.sv
+	! grep -n '$(ECO2_SRC)/' $(F1250_ECO2_BENCH)/tb/*.f $(F1250_ECO2_BENCH)/tb/*.sv
 	touch $@
 
 .PHONY: f1250-eco2-bench-src
