@@ -186,3 +186,45 @@ runs/layout_f1250_eco2.png: $(f1250-eco2_PNR)/final.def flow/picture.tcl
 runs/layout_eco2.png runs/layout_f1250_eco2.png:
 	PNR_PICTURE_DEF=$< PNR_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl 2>&1 | tee $(<D)/logs/picture.log
+
+# ============================================================================
+# The new tests on release 1.1's RTL
+# ============================================================================
+
+# Release 1.1's sources with ECO 2's testbench patches alone. The runs that
+# hold the tests of the five engine faults must fail there, each with a
+# BENCH FAIL, and every other run of the testbench must still pass.
+ECO2_BEFORE       := $(ECO2)/before
+ECO2_TB_PATCHES   := $(sort $(wildcard eco/eco2/*_tb_*.patch))
+ECO2_BEFORE_FAILS := converge hopcount ring
+ECO2_BEFORE_PASSES := workload idle loop vectors gaps reset_conv reset_ring shift clip
+
+$(ECO2_BEFORE)/applied: $(ECO2)/src.sum $(ECO1_SRC)/applied
+	rm -rf $(ECO2_BEFORE)
+	mkdir -p $(ECO2_BEFORE)
+	cp -r $(ECO1_SRC)/. $(ECO2_BEFORE)
+	rm $(ECO2_BEFORE)/applied
+	for patch in $(ECO2_TB_PATCHES); do \
+	  patch -p1 -s -d $(ECO2_BEFORE) --no-backup-if-mismatch < $$patch; \
+	done
+	sed -i 's|"$(ECO1_SRC)/tests/cases/"|"$(ECO2_BEFORE)/tests/cases/"|' $(ECO2_BEFORE)/tb/*.sv
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  print("\n".join(f.replace(sys.argv[2], sys.argv[3]) for f in d["files"] + d["bench"]["files"]))' \
+	  designs/$(DESIGN)_eco2.json $(ECO2_SRC) $(ECO2_BEFORE) > $(ECO2_BEFORE)/bench.f
+	! grep -n '$(ECO2_SRC)/' $(ECO2_BEFORE)/bench.f
+	touch $@
+
+.PHONY: eco2-before
+eco2-before: $(ECO2_BEFORE)/applied
+	@mkdir -p $(ECO2_BEFORE)/logs
+	@wrong=; for run in $(ECO2_BEFORE_FAILS) $(ECO2_BEFORE_PASSES); do \
+	  log=$(ECO2_BEFORE)/logs/$$run.log; \
+	  $(SIM_RUN) -f $(ECO2_BEFORE)/bench.f --top $(DESIGN)_tb --seed 1 +test=$$run +period_ns=1.0 > $$log 2>&1; \
+	  if grep -q 'BENCH FAIL' $$log; then outcome=fail; \
+	  elif [ "$$(grep 'BENCH' $$log | tail -1)" = "BENCH PASS" ]; then outcome=pass; \
+	  else outcome=error; fi; \
+	  case " $(ECO2_BEFORE_FAILS) " in *" $$run "*) expected=fail ;; *) expected=pass ;; esac; \
+	  echo "$$run: $$outcome on release 1.1's RTL, expected $$expected"; \
+	  [ $$outcome = $$expected ] || wrong="$$wrong $$run"; \
+	done; \
+	if [ -n "$$wrong" ]; then echo "eco2-before: unexpected outcome in$$wrong"; exit 1; fi
