@@ -37,5 +37,7 @@ cell area without taps and fill.
    21   83d8e18      DRC draws          n/a         n/a  n/a        n/a       0    n/a         r21_drc_windows_f1250
    22   b880606      benches 800 ps     n/a         n/a  n/a        n/a       n/a  n/a         r22_f1250_benches
    23   9158c7a      release 1.2        +16.9       0    +8.3       0         0    9,333       r23_release_1_2_rerun
-   25   this commit  convergence study  n/a         n/a  n/a        n/a       n/a  n/a         r25_convergence
+   24   b78f226      ECO 2, 1.0 GHz     +45.1       0    +8.9       0         0    9,114       r24_eco2
+   24   f4b1590      ECO 2, F1250       +16.9       0    +4.1       0         0    9,375       r24_eco2
+   25   355e407      convergence study  n/a         n/a  n/a        n/a       n/a  n/a         r25_convergence
    ===  ===========  =================  ==========  ===  =========  ========  ===  ==========  =======================
