@@ -64,7 +64,7 @@ repair aimed at 9.5 ps and 5 ps.
 .. table:: Sign-off figures before and after ECO 2
 
    ==========================  ===========  ===========  ===========  ===========
-   Figure                      1.1 (run 11) ECO 2 1.0    F1250 (18)   ECO 2 F1250
+   Figure                      1.1, run 11  ECO 2 1.0    F1250, 18    ECO 2 F1250
    ==========================  ===========  ===========  ===========  ===========
    Setup slack, func SS        +45.1 ps     +45.1 ps     +16.9 ps     +16.9 ps
    Hold slack, worst (FF)      +9.2 ps      +8.9 ps      +8.3 ps      +4.1 ps

@@ -40,4 +40,6 @@ cell area without taps and fill.
    24   b78f226      ECO 2, 1.0 GHz     +45.1       0    +8.9       0         0    9,114       r24_eco2
    24   f4b1590      ECO 2, F1250       +16.9       0    +4.1       0         0    9,375       r24_eco2
    25   355e407      convergence study  n/a         n/a  n/a        n/a       n/a  n/a         r25_convergence
+   26   7d8ad4b      release 1.3        +45.1       0    +8.9       0         0    9,114       r26_release_1_3
+        7d8ad4b      (F1250)            +16.9       0    +4.1       0         0    9,375       r26_release_1_3
    ===  ===========  =================  ==========  ===  =========  ========  ===  ==========  =======================
