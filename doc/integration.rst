@@ -31,6 +31,15 @@ ERR_ADDR, so software can tell the releases apart by the status of a read of
 CLIP. The ports, pins, outline and timing views of the two releases are the
 same.
 
+Release 1.3 keeps the register map and the views of release 1.1 and adds a
+shift-mode Liberty model per corner (section 6). Software may write
+HOP_COUNT, HOP_BASE, HOP_STEP and LOOP_SHIFT at any time: a solve fits with
+the plan of the sweep that it solves and takes one LOOP_SHIFT for its whole
+update, and a stop of CAL_EN during a solve skips that solve's update
+(interface specification, sections 6 and 7). The hop plan must keep every
+hop at least 2^(11-MU) increments from 28672 (1.75 GHz) for the convergence
+promise to hold (specification, sections 1.7 and 1.9).
+
 
 2. Supply and IR drop
 =====================
