@@ -67,6 +67,20 @@ Every own check and hand-off check passed. The figures equal run 24's.
    ======================================  ==========================  ==========================
 
 The views check figures are the largest differences in ps between each
-model and the flat block's timing of the same ports. Not run here: DRC
-beyond the default draw of 50 windows, and the four-state run on the routed
-netlists.
+model and the flat block's timing of the same ports. DRC beyond the default
+draw of 50 windows was not run.
+
+After the run, the four-state testbench was run by hand on both routed
+netlists of release 1.3, as run 22 did for the grade of release 1.2
+(scripts/four_state.sh with FOUR_STATE_NETLIST and the simulator's netlist
+flags). Both fail as before, and every unknown sample printed (the first
+ten of each run) is scan_out:
+
+.. table:: Four-state runs on release 1.3's routed netlists
+
+   ==========================  =======================  ==============================
+   Netlist, bench period       Unknown samples          Last unknown after rst_n rises
+   ==========================  =======================  ==============================
+   1.0 GHz, 1.0 ns             295 in each of 4 runs    178.5 ns
+   F1250, 800 ps               61 in each of 4 runs     49.4 ns
+   ==========================  =======================  ==============================
