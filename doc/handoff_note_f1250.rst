@@ -139,6 +139,14 @@ SS, TT and FF, SPEF, netlist, SDC for both modes), and its LEF equals that
 of release 1.3 at 1.0 GHz in outline, pins, their order and obstructions.
 
 
+The block's worst hold slack is +4.1 ps at FF in both modes. The six ends
+under 8.3 ps (4.1 to 8.1 ps) are scan links between flops that ECO 2 added
+(solve_step, solve_base and fit_step, SI pins), which carry data only in
+shift. Every other end keeps 8.3 ps or more. A top that times
+the two copies flat should check these ends, since flat timing can read a
+block's hold a few ps lower than the block alone.
+
+
 6. Estimates and views
 ======================
 

@@ -84,3 +84,11 @@ ten of each run) is scan_out:
    1.0 GHz, 1.0 ns             295 in each of 4 runs    178.5 ns
    F1250, 800 ps               61 in each of 4 runs     49.4 ns
    ==========================  =======================  ==============================
+
+The grade's worst hold slack (+4.1 ps at FF) was followed up in the open
+timer on run 26's FF parasitics and netlist, with the grade's functional
+constraints. Six ends lie under the +8.3 ps of release 1.2, all scan links
+between flops that ECO 2 added, at 4.1, 4.8, 6.2, 6.8, 7.7 and 8.1 ps
+(solve_step[12] to [13], solve_step[10] to [11], solve_base[6] to [7], [7]
+to [8], [8] to [9], fit_step[0] to [10], each at SI). The hand-off note of
+the grade lists them for the SoC's flat timing.
