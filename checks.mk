@@ -180,6 +180,8 @@ own-faults: $(PNR)/floorplan.def
 	@$(call expect_fail,CLOCK_NETLIST=tests/cases/bad_skew.v CLOCK_SPEF=tests/cases/bad_skew.spef \
 	  CLOCK_SDC=tests/cases/bad_skew.sdc CLOCK_TOP=bad_skew sta -no_init -no_splash -exit \
 	  scripts/clock_report.tcl,clock_skew,clock_skew_ps clk_smp .* FAIL .*r_b/CLK -> r_c/CLK)
+	@$(call expect_fail,$(PYTHON) scripts/drc_windows.py --def $(PNR)/floorplan.def \
+	  --windows tests/cases/drc_windows_uncovered.json runs/r27_drc_draws_eco2.json,drc_windows,unchecked listed column 7 row 0)
 
 # ============================================================================
 # CI and sign-off

@@ -129,11 +129,32 @@ def frequency(lists, def_file, width, height, columns, rows):
     return 0
 
 
+# Coverage of a given window list, such as the windows that an ECO changed
+def given_coverage(path, covered, columns, rows):
+    data = json.load(open(path))
+    listed = data.get("changed") if isinstance(data, dict) else data
+    if not isinstance(listed, list) or not listed:
+        raise SystemExit("drc_windows %s: no window list" % path)
+    wanted = set()
+    for window in listed:
+        if not (isinstance(window, list) and len(window) == 2 and 0 <= window[0] < columns
+                and 0 <= window[1] < rows):
+            raise SystemExit("drc_windows %s: %s is not a window of this die" % (path, window))
+        wanted.add(tuple(window))
+    missed = sorted(wanted - covered, key=lambda w: (w[1], w[0]))
+    print("drc_windows listed %d, covered %d, unchecked %d" % (len(wanted), len(wanted) - len(missed), len(missed)))
+    for column, row in missed:
+        print("drc_windows unchecked listed column %d row %d" % (column, row))
+    return 1 if missed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count the die windows that DRC runs covered")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--json", action="store_true", help="print the windows of each run as JSON")
     parser.add_argument("--frequency", action="store_true", help="runs are JSON window lists; count draws")
+    parser.add_argument("--windows", help="JSON list of windows that must be covered, as "
+                        "gds_changed_windows.py --json writes; exit 1 if any is not")
     parser.add_argument("runs", nargs="+", help="output folders of sign-off runs with a drc check, "
                         "or JSON window lists that --json wrote")
     args = parser.parse_args()
@@ -159,6 +180,8 @@ def main():
     for run, windows in lists.items():
         covered |= windows
         print("drc_windows %-40s %3d windows" % (run, len(windows)))
+    if args.windows:
+        return given_coverage(args.windows, covered, columns, rows)
     print("drc_windows covered %d of %d, unchecked %d" % (len(covered), total, total - len(covered)))
     for row in range(rows):
         for column in range(columns):

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import json
 import math
 import sys
 
@@ -45,6 +46,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF that gives the die")
     parser.add_argument("reference", help="GDS of the earlier release")
     parser.add_argument("candidate", help="GDS of the new release")
+    parser.add_argument("--json", action="store_true", help="print the changed windows as a JSON list")
     args = parser.parse_args()
 
     width, height = die_size(args.def_file)
@@ -52,7 +54,7 @@ def main():
     new_layout, new_top = read_top(args.candidate)
     changed = set()
 
-    # Cells added, removed or moved
+    # Cells and via instances added, removed or moved
     old_cells = instances(old_layout, old_top)
     new_cells = instances(new_layout, new_top)
     cells = 0
@@ -79,7 +81,17 @@ def main():
             shapes += 1
 
     total = math.ceil(width / WINDOW_UM) * math.ceil(height / WINDOW_UM)
-    print("gds_changed_windows %d cells and %d shape pieces differ, in %d of %d windows" % (
+    if args.json:
+        command = "scripts/gds_changed_windows.py --json --def %s %s %s" % (
+            args.def_file, args.reference, args.candidate)
+        print("{")
+        print(' "generated_by": %s,' % json.dumps(command))
+        print(' "summary": %s,' % json.dumps("%d instances and %d shape pieces differ, in %d of %d windows" % (
+            cells, shapes, len(changed), total)))
+        print(' "changed": %s' % json.dumps(sorted([list(window) for window in changed])))
+        print("}")
+        return 0
+    print("gds_changed_windows %d instances (cells and vias) and %d shape pieces differ, in %d of %d windows" % (
         cells, shapes, len(changed), total))
     for column, row in sorted(changed, key=lambda item: (item[1], item[0])):
         print("gds_changed_windows changed column %d row %d" % (column, row))
