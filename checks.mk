@@ -196,7 +196,7 @@ ci: model-test function ci-flow equiv-ci early four-state ring-pair own-faults h
     eco1-model-test eco1-function eco1-ring-pair eco1-clip-cases \
     f1250-model-test f1250-function f1250-four-state f1250-ring-pair f1250-clip-cases \
     eco2-model-test eco2-function f1250-eco2-function eco2-four-state eco2-ring-pair eco2-clip-cases \
-    eco2-convergence eco2-before
+    eco2-convergence eco2-before eco2-fit-wrap-bad
 
 # Sign-off of release 1.3: releases 1.0 and 1.1 and the F1250 grade from a
 # clean checkout to their routed databases, ECO 2 on 1.1's and on the

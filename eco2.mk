@@ -191,20 +191,23 @@ runs/layout_eco2.png runs/layout_f1250_eco2.png:
 # The new tests on release 1.1's RTL
 # ============================================================================
 
-# Release 1.1's sources with ECO 2's testbench patches alone. The runs that
-# hold the tests of the five engine faults must fail there, each with a
-# BENCH FAIL, and every other run of the testbench must still pass.
+# Release 1.1's sources with ECO 2's testbench and model patches, and none
+# of its RTL. The runs that hold the tests of the five engine faults must
+# fail there, each with a BENCH FAIL, and every other run of the testbench
+# must still pass. The vectors run fails there on the case solve_wrap, whose
+# tau lies past the 16-bit limit that release 1.1 lacks (fault 3);
+# scripts/fit_wrap_report.py gives its DT reads on each release.
 ECO2_BEFORE       := $(ECO2)/before
-ECO2_TB_PATCHES   := $(sort $(wildcard eco/eco2/*_tb_*.patch))
-ECO2_BEFORE_FAILS := converge hopcount ring
-ECO2_BEFORE_PASSES := workload idle loop vectors gaps reset_conv reset_ring shift clip
+ECO2_BEFORE_PATCHES := $(sort $(wildcard eco/eco2/*_tb_*.patch eco/eco2/*_model_*.patch))
+ECO2_BEFORE_FAILS := converge hopcount ring vectors
+ECO2_BEFORE_PASSES := workload idle loop gaps reset_conv reset_ring shift clip
 
 $(ECO2_BEFORE)/applied: $(ECO2)/src.sum $(ECO1_SRC)/applied
 	rm -rf $(ECO2_BEFORE)
 	mkdir -p $(ECO2_BEFORE)
 	cp -r $(ECO1_SRC)/. $(ECO2_BEFORE)
 	rm $(ECO2_BEFORE)/applied
-	for patch in $(ECO2_TB_PATCHES); do \
+	for patch in $(ECO2_BEFORE_PATCHES); do \
 	  patch -p1 -s -d $(ECO2_BEFORE) --no-backup-if-mismatch < $$patch; \
 	done
 	sed -i 's|"$(ECO1_SRC)/tests/cases/"|"$(ECO2_BEFORE)/tests/cases/"|' $(ECO2_BEFORE)/tb/*.sv
@@ -228,3 +231,38 @@ eco2-before: $(ECO2_BEFORE)/applied
 	  [ $$outcome = $$expected ] || wrong="$$wrong $$run"; \
 	done; \
 	if [ -n "$$wrong" ]; then echo "eco2-before: unexpected outcome in$$wrong"; exit 1; fi
+	$(PYTHON) scripts/fit_wrap_report.py --model $(ECO2_SRC)/model --log $(ECO2_BEFORE)/logs/vectors.log \
+	  --expect wrap,tau24
+
+# ============================================================================
+# The fit's 16-bit wrap of u, seen to fail without it
+# ============================================================================
+
+# ECO 2's sources with the vectors that the model gives when u does not wrap
+# (CALMODEL_ABLATE=fit_wrap). The vectors run must fail there, first on the
+# DT reads of the case solve_wrap, the last case that it runs, which must be
+# those of the fit with the wrap; the output words that follow, filtered with
+# the taps of the model's DT, fail after them.
+ECO2_NO_WRAP := $(ECO2)/no_wrap
+
+.PHONY: eco2-fit-wrap-bad
+eco2-fit-wrap-bad: $(ECO2_SRC)/applied
+	rm -rf $(ECO2_NO_WRAP)
+	mkdir -p $(ECO2_NO_WRAP)
+	cp -r $(ECO2_SRC)/. $(ECO2_NO_WRAP)
+	cd $(ECO2_NO_WRAP) && CALMODEL_ABLATE=fit_wrap $(PYTHON) model/gen_cases.py
+	! cmp -s $(ECO2_SRC)/tests/cases/solve_wrap.reg.hex $(ECO2_NO_WRAP)/tests/cases/solve_wrap.reg.hex
+	sed -i 's|"$(ECO2_SRC)/tests/cases/"|"$(ECO2_NO_WRAP)/tests/cases/"|' $(ECO2_NO_WRAP)/tb/*.sv
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  print("\n".join(f.replace(sys.argv[2], sys.argv[3]) for f in d["files"] + d["bench"]["files"]))' \
+	  designs/$(DESIGN)_eco2.json $(ECO2_SRC) $(ECO2_NO_WRAP) > $(ECO2_NO_WRAP)/bench.f
+	! grep -n '$(ECO2_SRC)/' $(ECO2_NO_WRAP)/bench.f $(ECO2_NO_WRAP)/tb/alkalurops_cal_tb.sv
+	$(SIM_RUN) -f $(ECO2_NO_WRAP)/bench.f --top $(DESIGN)_tb --seed 1 +test=vectors +period_ns=1.0 \
+	  > $(ECO2_NO_WRAP)/vectors.log 2>&1 || true
+	@grep 'BENCH FAIL' $(ECO2_NO_WRAP)/vectors.log | head -10
+	@grep 'BENCH FAIL' $(ECO2_NO_WRAP)/vectors.log | head -1 | \
+	  grep -q 'case solve_wrap: register 3[89a-f] reads' || \
+	  { echo "eco2-fit-wrap-bad: the first failure is not a DT read of solve_wrap"; exit 1; }
+	$(PYTHON) scripts/fit_wrap_report.py --model $(ECO2_SRC)/model --log $(ECO2_NO_WRAP)/vectors.log \
+	  --expect wrap,tau16
+	@echo "eco2-fit-wrap-bad: the vectors run fails first on solve_wrap's DT reads without the wrap, as it must"

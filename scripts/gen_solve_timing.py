@@ -70,7 +70,7 @@ def fit(cal, ntaps, gain, angle, increments, dt, saturate):
     if saturate:
         return gbar, tau
     applied = (cal.pilot_response(increments, ntaps)[:, None] * np.asarray(dt16, dtype=np.int64)[None, :]) >> 16
-    measured = np.asarray(angle, dtype=np.int64) + applied
+    measured = cal.wrap(np.asarray(angle, dtype=np.int64) + applied, 16)
     increments = np.asarray(increments, dtype=np.int64)
     numerator = [int(v) << 16 for v in (increments[:, None] * measured).sum(axis=0)]
     denominator = int((increments * increments).sum())

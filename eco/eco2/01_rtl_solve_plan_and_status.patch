@@ -177,8 +177,8 @@ diff -ru a/rtl/cal_solver.sv b/rtl/cal_solver.sv
        dt_total    <= '0;
        sweeps      <= '0;
      end else begin
-+      // A stop at any time during a solve skips its update, even if CAL_EN
-+      // is 1 again when the fit ends.
++      // A stop before the update writes skips the update, even if CAL_EN is
++      // 1 again when the fit ends; writes once begun complete and count.
 +      if (state != S_IDLE && !cal_en) begin
 +        solve_stop <= 1'b1;
 +      end
