@@ -35,10 +35,20 @@ Release 1.3 keeps the register map and the views of release 1.1 and adds a
 shift-mode Liberty model per corner (section 6). Software may write
 HOP_COUNT, HOP_BASE, HOP_STEP and LOOP_SHIFT at any time: a solve fits with
 the plan of the sweep that it solves and takes one LOOP_SHIFT for its whole
-update, and a stop of CAL_EN during a solve skips that solve's update
-(interface specification, sections 6 and 7). The hop plan must keep every
-hop at least 2^(11-MU) increments from 28672 (1.75 GHz) for the convergence
-promise to hold (specification, sections 1.7 and 1.9).
+update, and a stop of CAL_EN during a solve skips that solve's update unless
+the update has begun to write the phases (interface specification, sections
+6 and 7). The hop plan must keep every hop at least 2^(11-MU) increments
+from 28672 (1.75 GHz) for the convergence promise to hold (specification,
+sections 1.7 and 1.9).
+
+Release 1.3.1 delivers the views of release 1.3 unchanged. It corrects three
+statements of the specification and the interface specification: the fit's
+u_ph wraps to 16 bits like a_ph (specification, section 3.6), hop_idx takes
+the next index on the clk_q edge after the read-modify-write (section 3.5),
+and a stop of CAL_EN that reaches the engine while the update writes the
+phases lets the update complete and count (interface specification,
+section 7). Release 1.3's RTL behaves so, and the reference model's fit now
+wraps u_ph as well.
 
 
 2. Supply and IR drop

@@ -431,8 +431,11 @@ has a defined outcome, or its order is free and both requests complete.
        ended and waits for the solver is dropped with its sums. A running
        solve completes, clears its bank and writes the error table, but the
        update is skipped and SWEEPS does not count, even if CAL_EN is 1 again
-       when the fit ends. The manual load follows, and its tap set starts
-       after any tap set in progress.
+       when the fit ends, unless the stop reaches the engine while the update
+       writes the phases, in the last 16 clk_q cycles of the solve
+       (specification, section 3.6), where the update completes and counts.
+       The manual load follows, and its tap set starts after any tap set in
+       progress.
    * - CAL_EN rises
      - The start waits until a running solve and tap set end. The engine then
        clears both banks of every accumulator and starts at hop 0, bank 0.

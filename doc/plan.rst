@@ -122,8 +122,11 @@ timing error, and fits it against the pilot frequency through the origin::
     tau_p = (sum over h of inc_h * u_ph) / (sum over h of inc_h^2)      in samples
 
 s_h is the truncated differentiator's own response at the pilot, computed from
-the hop plan and NTAPS. tau_p estimates delta_p, and dt_p moves toward it. At
-the fixed point dt_p = delta_p, and the timing error left at any signal
+the hop plan and NTAPS. u_ph is a binary angle and wraps like a_ph
+(section 3.6), so it equals delta_p * inc_h while that lies within half a
+turn, which in the pilot band holds for timing errors below one sample.
+tau_p estimates delta_p, and dt_p moves toward it. At the fixed point
+dt_p = delta_p, and the timing error left at any signal
 frequency w is delta_p (w - S(w)). For the truncated series with one to three
 tap pairs, 0 <= S(w) <= 2w on (0, pi), so ``|S(w) - w| <= w``. The correction
 therefore leaves no larger error than no correction at any frequency, and
@@ -501,8 +504,7 @@ the count during a gap takes effect with the next valid words. The hop then
 ends with acc_p[{bank, h}] += {SI_p, SQ_p}, each half with a 32-bit wrap. The
 read-modify-write takes four clk_q cycles, five at a sweep end, and valid
 words in those cycles are not counted. hop_idx takes the next index on the
-last of the four edges, and the next hop counts vdelta from the edge after
-it.
+clk_q edge after them, whose vdelta is the first that the next hop counts.
 
 3.6 Solver, fit and update
 --------------------------
@@ -545,15 +547,15 @@ integer sums, the H, HOP_BASE and HOP_STEP of its sweep (section 1.3) and
 the DT16 of the phase in force when the fit runs::
 
     gbar_p = (sum over h < H of e_ph) / H
-    u_ph   = a_ph + ((s_h * DT16_p) >>> 16)
+    u_ph   = a_ph + ((s_h * DT16_p) >>> 16)                16-bit wrap, like a_ph
     tau_p  = sat16(((sum over h < H of inc_h * u_ph) << 16) / (sum over h < H of inc_h^2))
 
-The update runs only if CAL_EN has stayed 1 since the solve started, so a
-stop during the solve skips it even if CAL_EN is 1 again when the fit ends.
-dg_p and dt_p are
-24-bit signed integrators with LSB 2^-24, and DG16 = dg[23:8], DT16 = dt[23:8].
-Intermediate values are wide enough not to wrap, and saturation is applied
-once at the end::
+The update writes the integrators only if CAL_EN has stayed 1 from the start
+of the solve through the first 16 clk_q cycles of the update, so a stop
+before then skips it even if CAL_EN is 1 again when the fit ends. dg_p and
+dt_p are 24-bit signed integrators with LSB 2^-24, and DG16 = dg[23:8],
+DT16 = dt[23:8]. Intermediate values are wide enough not to wrap, and
+saturation is applied once at the end::
 
     dg_p' = dg_p + ((gbar_p <<< 8) >>> LOOP_SHIFT)
     dt_p' = dt_p + (((tau_p <<< 8) - dt_p) >>> LOOP_SHIFT)
