@@ -422,9 +422,10 @@ written.
        clear described a loss of clips that cannot occur, and the
        specification said that no side replays a transfer.
      - low
-     - The row says that the clear acts again before the first accepted
-       word reaches the flags, and the reset section says that the engine
-       captures the unchanged bundle once more.
+     - The row says that the reset clears the flags and that no clip of an
+       accepted word is lost, and the reset section says that the engine
+       captures the unchanged bundle once more if the request is still high
+       when the converter domains leave reset.
      - clip cases, conv_reset (16 reset times around the transfer). The
        ports bound the repeated clear only to before the first clip the
        testbench can place, 32 to 62 words after the first accepted word, so

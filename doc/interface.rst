@@ -453,8 +453,11 @@ has a defined outcome, or its order is free and both requests complete.
        number of writes during the transfer. CFG_BUSY stays 1 until the last
        transfer ends.
    * - Converter reset during a transfer
-     - The engine drops its acknowledge. The ring completes the handshake when
-       the converter domains leave reset and then sends every register again.
+     - The engine drops its acknowledge. If the ring has already taken it, the
+       ring ends the handshake during the reset. Otherwise the ring completes
+       the handshake when the converter domains leave reset, and the engine
+       captures the same bundle on its first clk_q edge. Either way the ring
+       then sends every register again.
    * - Clip in the word at which a clear takes effect
      - The clip is kept. The clear removes the clips of words before word W
        (section 5.1), and CLIP holds the clips of W and later words.
@@ -467,11 +470,11 @@ has a defined outcome, or its order is free and both requests complete.
      - ERR_RESET, and the write is discarded, so no clear is requested. The
        reset has cleared the flags.
    * - Converter reset during a transfer that carries a clear
-     - The reset clears the flags. When the converter domains leave reset the
-       request is still high, and the engine captures the same bundle on its
-       first clk_q edge to complete the handshake, so the clear takes effect
-       once more. It acts before the first accepted word reaches the flags,
-       so no clip of an accepted word is lost.
+     - The reset clears the flags. If the request is still high when the
+       converter domains leave reset, the engine captures the same bundle on
+       its first clk_q edge to complete the handshake, so the clear takes
+       effect once more, before the first accepted word reaches the flags.
+       Either way no clip of an accepted word is lost.
    * - Ring reset during a transfer that carries a clear
      - The clear takes effect if the engine captured the bundle before the
        request fell, and is dropped otherwise. The flags are not changed by

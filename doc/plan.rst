@@ -829,7 +829,11 @@ Each reset alone has the effect given below.
 A handshake that a reset cuts short restarts from its idle state on both
 sides. Where the converter reset cuts a configuration transfer, the request
 is still high when the converter domains leave reset, and the engine
-captures the ring's unchanged bundle once more.
+captures the ring's unchanged bundle once more. If a ring_clk edge has taken
+the engine's acknowledge before the reset drops it, the ring ends the
+handshake during the reset instead, and the converter domains run on the
+reset values until the capture of the transfer that the ring starts when it
+sees them leave reset.
 
 
 7. Idle clock gating
