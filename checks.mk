@@ -198,7 +198,7 @@ ci: model-test function ci-flow equiv-ci early four-state ring-pair own-faults h
     eco2-model-test eco2-function f1250-eco2-function eco2-four-state eco2-ring-pair eco2-clip-cases \
     eco2-convergence eco2-before eco2-fit-wrap-bad
 
-# Sign-off of release 1.3.1, whose layouts are release 1.3's: releases 1.0
+# Sign-off of release 1.3.2, whose layouts are release 1.3's: releases 1.0
 # and 1.1 and the F1250 grade from a clean checkout to their routed
 # databases, ECO 2 on 1.1's and on the grade's, the sign-off command at the
 # release bars on both ECO 2 layouts, the own checks on their layouts and
@@ -328,7 +328,7 @@ eco2-clip-cases: eco2-src f1250-eco2-bench-src
 	@$(call clip_cases,$(ECO2_SRC))
 	@$(call clip_cases,$(F1250_ECO2_BENCH))
 
-# Sign-off of release 1.3.1. Each ECO reads the routed database that it starts
+# Sign-off of release 1.3.2. Each ECO reads the routed database that it starts
 # from, which its own rules build first (1.0, then ECO 1; the grade).
 .PHONY: signoff-eco2 signoff-f1250-eco2 own-checks-eco2 own-checks-f1250-eco2
 signoff-eco2: final

@@ -50,6 +50,16 @@ phases lets the update complete and count (interface specification,
 section 7). Release 1.3's RTL behaves so, and the reference model's fit now
 wraps u_ph as well.
 
+Release 1.3.2 delivers the views of release 1.3 unchanged. It states both
+outcomes of a converter reset that cuts a configuration transfer
+(specification, section 6; interface specification, section 7). If a
+ring_clk edge has taken the engine's acknowledge before the reset drops it,
+the ring ends the handshake during the reset, and the converter domains run
+on the reset values until the capture of the transfer that the ring starts
+when it sees them leave reset. Otherwise the engine captures the same bundle
+on its first clk_q edge after the release. Either way the ring then sends
+every register again, and no clip of an accepted word is lost.
+
 
 2. Supply and IR drop
 =====================
