@@ -48,4 +48,5 @@ cell area without taps and fill.
    29   5747d62      DRC draws          n/a         n/a  n/a        n/a       0    n/a         r29_drc_windows_eco2
    30   3c5dd0d      release 1.3.2      +45.1       0    +8.9       0         0    9,114       r30_release_1_3_2
         3c5dd0d      (F1250)            +16.9       0    +4.1       0         0    9,375       r30_release_1_3_2
+   31   3c5dd0d      DRC draws          n/a         n/a  n/a        n/a       0    n/a         r31_drc_windows_eco2
    ===  ===========  =================  ==========  ===  =========  ========  ===  ==========  =======================
